@@ -1,0 +1,34 @@
+{
+  "top": "mahimahi_lsu",
+  "files": [
+    "rtl/lsu_pkg.sv",
+    "rtl/lsu_reset_sync.sv",
+    "rtl/lsu_clock_mux.sv",
+    "rtl/lsu_clock_gate.sv",
+    "rtl/lsu_sram_tag.sv",
+    "rtl/lsu_sram_data.sv",
+    "rtl/lsu_sram_dirty.sv",
+    "rtl/mahimahi_lsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9009, "target_ns": 0.9009},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "lsu_tb",
+    "files": ["tb/lsu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/lsu_ref_model.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_line_rate", "claimed": 1.0},
+  "lineage": {"kind": "own", "documents": []}
+}
