@@ -7,3 +7,13 @@ PNR_RUN = $(PNR) -no_splash -no_init -exit -threads $(PNR_THREADS)
 SYNTH ?= gatesyn
 SIM ?= poppy
 EQUIV ?= eqcheck
+
+# Synthesis writes build/lsu/1_synth.v and its reports under build/lsu/synth
+DATA_BANKS ?= 16
+SYNTH_THREADS ?= 8
+RUN_SYNTH = $(SYNTH) tools/synth.tcl build/lsu $(DATA_BANKS) $(SYNTH_THREADS)
+
+# Equivalence of the newest netlist against the RTL, for the target equiv
+EQUIV_NETLIST ?= build/lsu/1_synth.v
+EQUIV_THREADS ?= 8
+RUN_EQUIV = SYNTH=$(SYNTH) EQUIV=$(EQUIV) DATA_BANKS=$(DATA_BANKS) EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh $(EQUIV_NETLIST)
