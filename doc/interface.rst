@@ -295,14 +295,28 @@ Loads
 A load line hits when a valid way of its set has its tag and the current
 epoch. The system-coherent flag is ignored in this revision. On a miss the
 block chooses a victim way, which is the way whose tag matches (valid, with
-an older epoch), else an invalid way, else the tree pseudo-LRU choice. If the
+an older epoch), else the lowest-numbered invalid way, else the tree
+pseudo-LRU choice. If the
 victim has dirty bytes, they are written back first. The block then reads
 the line from the L2, with l2_req_sys set for a system-scope load, writes
 the fill into the way with the current epoch and with the system-coherent
 flag set only for a system-scope load, clears the way's dirty bits and
-replays the line. At most one read is outstanding at a time. The choice
-among valid ways of other tags is not visible in any data, and a testbench
-must not depend on it.
+replays the line. At most one read is outstanding at a time.
+
+The pseudo-LRU state is three bits a set, zero after reset. When every way
+is valid and none matches, the victim is way number bit 1 when bit 0 is 0,
+and way number 2 plus bit 2 when bit 0 is 1. A load hit and a fill
+update the state of their set as below. Stores, write-backs and the epoch
+wrap leave it alone.
+
+================= ===== ===== =====
+Way hit or filled Bit 0 Bit 1 Bit 2
+================= ===== ===== =====
+0                 1     1     kept
+1                 1     0     kept
+2                 0     kept  1
+3                 0     kept  0
+================= ===== ===== =====
 
 Stores
 ~~~~~~
