@@ -31,6 +31,7 @@ module lsu_input_queue (
   logic       push;
   logic [1:0] entry_write;
   logic [1:0] entry_valid_next;
+  logic [32:0] select_pointer;
 
   logic [1535:0] entry_addr [2];
   logic [1023:0] entry_data [2];
@@ -78,6 +79,17 @@ module lsu_input_queue (
       sh_req_ready <= 1'b0;
     end else begin
       sh_req_ready <= accept_open && !(entry_valid_next[0] && entry_valid_next[1]);
+    end
+  end
+
+  // The head select reaches about 2,600 multiplexers and starts the coalescer
+  // loop, so every lane band and the shared fields keep their own copy of the
+  // read pointer to avoid a block-high buffer tree.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      select_pointer <= 33'd0;
+    end else if (head_pop) begin
+      select_pointer <= ~select_pointer;
     end
   end
 
@@ -132,11 +144,14 @@ module lsu_input_queue (
 
   // present the head entry
   assign head_valid = entry_valid[read_pointer];
-  assign head_addr = entry_addr[read_pointer];
-  assign head_data = entry_data[read_pointer];
-  assign head_mask = entry_mask[read_pointer];
-  assign head_wave = entry_wave[read_pointer];
-  assign head_op = entry_op[read_pointer];
-  assign head_scope = entry_scope[read_pointer];
+  assign head_wave = entry_wave[select_pointer[32]];
+  assign head_op = entry_op[select_pointer[32]];
+  assign head_scope = entry_scope[select_pointer[32]];
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_head
+    assign head_addr[48*lane +: 48] = entry_addr[select_pointer[lane]][48*lane +: 48];
+    assign head_data[32*lane +: 32] = entry_data[select_pointer[lane]][32*lane +: 32];
+    assign head_mask[lane] = entry_mask[select_pointer[lane]][lane];
+  end
 
 endmodule
