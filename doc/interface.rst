@@ -416,8 +416,8 @@ L2 must ignore them.
 
 l2_req_addr, l2_req_write and l2_req_sys change only with a request, and
 l2_req_wdata and l2_req_be only with a write. After reset l2_req_addr,
-l2_req_write, l2_req_sys and l2_req_be are zero, and l2_req_wdata is unknown
-until the first write.
+l2_req_write and l2_req_sys are zero, and l2_req_wdata and l2_req_be are
+unknown until the first write.
 
 Fills
 ~~~~~
