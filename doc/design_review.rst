@@ -1,0 +1,147 @@
+Mahimahi-LSU design review
+==========================
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets,
+clocks and power, and the design's own hazards. Each fault below was shown
+with its failing case, and the plan was then fixed. Rows R1 to R10 are the
+faults of that review. Rows S1 to S5 are cases found on a second reading of
+the plan, which the specification now settles.
+
+The tests are named as the testbench names them. They are listed as
+planned, and none of them has been run yet. The runs that cover R9 and R10
+have not been made yet either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A line held behind a stop compares against a tag row that the miss
+       unit has read since (a release walk or an epoch-wrap sweep), and hits
+       a way of the wrong set
+     - high
+     - Every stop comes from a register, and a line enters tag compare only
+       with a row read after the miss unit's last access to the tag macro
+     - r1_stale_row
+   * - R2
+     - A store held in the coalesce register while a load misses loses its
+       data, because its queue entry has been refilled by a later
+       instruction
+     - high
+     - The coalesced line carries its own 1,024 bits of lane data, so the
+       queue entry is free once the last line leaves
+     - r2_held_store
+   * - R3
+     - Several store misses with few credits. A second missing store reaches
+       tag compare while the first waits for a credit and overwrites it
+     - high
+     - One-line store-miss buffer behind tag compare, in link order with the
+       miss unit, and a stop while it is full
+     - r3_store_miss_credits
+   * - R4
+     - A LOAD with no active lane has no line and never returns its last
+       beat. CONFIG with lane 0 inactive was undefined
+     - medium
+     - An instruction with no active lane takes one slot, and a LOAD returns
+       one beat with mask 0 and last set. CONFIG writes only when lane 0 is
+       active
+     - r4_empty_mask
+   * - R5
+     - STORE, FENCE, STORE from one wave. The younger store is counted while
+       it waits behind the FENCE, so the count never drains
+     - high
+     - A write is outstanding only from tag compare until it is in the banks
+       and dirty bits or sent on the link
+     - r5_fence_younger_store
+   * - R6
+     - After a reset of the block alone, the fill of a read sent before the
+       reset answers a new read, and the old credit comes back as an extra
+       one
+     - high
+     - The L2 drops what it owes when l2_link_up falls and grants credits
+       after it rises only once older requests are done. The block drops a
+       fill with no read outstanding. The credit-limit register is removed
+     - r6_reset_read_outstanding
+   * - R7
+     - Write-through is switched on between two store hits to one line, and
+       the second store leaves the line clean, so the first store's dirty
+       bytes are never written back
+     - medium
+     - Under write-through a store hit neither sets nor clears dirty bits
+     - r7_write_through_switch
+   * - R8
+     - rst_n falls in mid-cycle while sh_req_ready is high. The issue stage
+       counts the instruction as accepted at the same edge that clears the
+       queue, and a fill sampled there is lost
+     - medium
+     - Three-stage synchronizer. The port handshake flops reset one edge
+       before the rest, so no port accepts a transfer while the logic
+       behind it is in reset
+     - r8_reset_edge, reset_mid
+   * - R9
+     - A lane-pair matrix for the leader loop needs about 27,000 cells,
+       which brings the block near 112,000 cells and 66% utilization
+     - high
+     - The matrix is dropped. The loop is restructured within the area
+       (one-hot leader select, replicated leader registers, queue address
+       fields beside the coalescer, SLVT on the loop)
+     - Placement records in runs/ with the loop's slack and cell count
+       before and after
+   * - R10
+     - The outline was sized for 71,000 cells and starts at 60 to 63% at
+       85,000
+     - medium
+     - First floorplan of about 205 x 262 um, with the outline set from the
+       synthesized area at 57% and frozen at RTL freeze
+     - Floorplan check script, utilization of each placed run against 57%
+   * - S1
+     - A RELEASE or ACQUIRE with an empty lane mask has no line, so the plan
+       leaves open whether it acts at all
+     - medium
+     - FENCE, ACQUIRE, RELEASE and CONFIG take one slot whatever the mask
+       and act as usual
+     - r4_empty_mask
+   * - S2
+     - A partial store is squashed and re-issued. The two empty slots were
+       counted from its first issue, so the next line reads a stale word or
+       meets the delayed bank write
+     - high
+     - The two empty slots are counted from the partial store's latest
+       issue into tag read, for first issue, re-issue and replay alike
+     - case_partial_replay
+   * - S3
+     - A store of agent or system scope that hits only sets dirty bits, so
+       it does not reach the L2 until some later release or eviction
+     - high
+     - A store hit of agent or system scope is also written through and
+       counts as outstanding until it is sent
+     - case_scope_store
+   * - S4
+     - A one-cycle pulse on rst_n releases the port flops while the third
+       stage still holds the rest in reset, so a port reopens early
+     - medium
+     - The port handshake flops stay in reset while the second or the third
+       stage is low
+     - r8_reset_edge
+   * - S5
+     - Two active lanes of one store write the same byte, and the plan does
+       not say which wins
+     - medium
+     - The highest-numbered lane wins, for each byte separately, through
+       one-hot lane selects per byte
+     - case_byte_collision
+
+The review also recomputed the rest of the plan and found it sound: the
+address split and tag word, the bank and dirty-mask mapping, the pairing at
+8 banks with its latency of 9, the macro derates, the port budgets, the
+partial-store slots, the epoch wrap, the clearing after reset, the load-hit
+latency of 8, the pin capacity of the west and east edges, the static IR
+drop with 41.4 mW of macros, and the room for the functional change. The
+workload, latency and random tests cover ordinary operation across all of
+these.
