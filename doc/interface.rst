@@ -239,8 +239,8 @@ whatever the mask, except that CONFIG needs lane 0 to be active.
 
 A store line is full when its lanes write all 128 bytes of the line, and
 partial otherwise. STORE_B and STORE_H lines are always partial. A partial
-line is read, merged and written back to the banks, and the two slots after
-it stay empty.
+line that hits is read, merged and written back to the banks. The two slots
+after every partial line stay empty, whether it hits or misses.
 
 Return port
 -----------
@@ -296,18 +296,18 @@ A load line hits when a valid way of its set has its tag and the current
 epoch. The system-coherent flag is ignored in this revision. On a miss the
 block chooses a victim way, which is the way whose tag matches (valid, with
 an older epoch), else the lowest-numbered invalid way, else the tree
-pseudo-LRU choice. If the
-victim has dirty bytes, they are written back first. The block then reads
-the line from the L2, with l2_req_sys set for a system-scope load, writes
-the fill into the way with the current epoch and with the system-coherent
-flag set only for a system-scope load, clears the way's dirty bits and
-replays the line. At most one read is outstanding at a time.
+pseudo-LRU choice. If the victim has dirty bytes, they are written back
+first. The block then reads the line from the L2, with l2_req_sys set for a
+system-scope load, writes the fill into the way with the current epoch and
+with the system-coherent flag set only for a system-scope load, clears the
+way's dirty bits and replays the line. At most one read is outstanding at a
+time.
 
 The pseudo-LRU state is three bits a set, zero after reset. When every way
 is valid and none matches, the victim is way number bit 1 when bit 0 is 0,
-and way number 2 plus bit 2 when bit 0 is 1. A load hit and a fill
-update the state of their set as below. Stores, write-backs and the epoch
-wrap leave it alone.
+and way number 2 plus bit 2 when bit 0 is 1. A load hit and a fill update
+the state of their set as below. Stores, write-backs and the epoch wrap
+leave it alone.
 
 ================= ===== ===== =====
 Way hit or filled Bit 0 Bit 1 Bit 2
@@ -360,14 +360,15 @@ changes nothing. Each ACQUIRE returns its beat once its work is done.
 Data seen by loads
 ~~~~~~~~~~~~~~~~~~
 
-When the L2 is written only by this block, every load returns, for each
-byte, the value of the last store to that byte accepted before the load,
-whatever the wave, scope and hit or miss of that store, or else the L2's
-value. Stores lost in a reset do not count. When another agent writes the L2, a load that hits returns the L1
-copy. The L1 takes a fresh copy from the L2 only on a load miss, which comes
-after an ACQUIRE of agent or system scope, after an eviction, or when the
-line was never present. Because the miss first writes back the line's dirty
-bytes, the fresh copy still carries this block's own stores.
+When the L2 is written only by this block, every load returns, for each byte,
+the value of the last store to that byte accepted before the load, whatever
+the wave, scope and hit or miss of that store, or else the L2's value. Stores
+lost in a reset do not count. When another agent writes the L2, a load that
+hits returns the L1 copy. The L1 takes a fresh copy from the L2 only on a
+load miss, which comes after an ACQUIRE of agent or system scope, after an
+eviction, or when the line was never present. Because the miss first writes
+back the line's dirty bytes, the fresh copy still carries this block's own
+stores.
 
 L2 link
 -------
@@ -465,16 +466,15 @@ r+80 latest  sh_req_ready and l2_link_up rise together
 ============ ==================================================================
 
 The four port flops stay low while the second or third stage is low, so even
-a one-cycle pulse keeps the ports closed until the logic behind them has
-been reset, and no port accepts a transfer while that logic is in reset.
-Every instruction whose last beat has not been sampled by e+2 is dropped,
-including one accepted at e+1 or e+2, and returns no further beat. Dirty
-bytes and any write waiting for a credit are lost, and the epoch and CTRL
-return to zero. Requests that
-the L2 sampled up to e+2 are carried out, under the L2's obligations above.
-A fill that arrives at or after e+3 finds no read outstanding and is dropped.
-The first instruction offered when sh_req_ready rises is accepted at that
-edge and served normally.
+a one-cycle pulse keeps the ports closed until the logic behind them has been
+reset, and no port accepts a transfer while that logic is in reset. Every
+instruction whose last beat has not been sampled by e+2 is dropped, including
+one accepted at e+1 or e+2, and returns no further beat. Dirty bytes and any
+write waiting for a credit are lost, and the epoch and CTRL return to zero.
+Requests that the L2 sampled up to e+2 are carried out, under the L2's
+obligations above. A fill that arrives at or after e+3 finds no read
+outstanding and is dropped. The first instruction offered when sh_req_ready
+rises is accepted at that edge and served normally.
 
 Where requests meet
 -------------------
