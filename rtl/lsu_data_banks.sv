@@ -1,0 +1,173 @@
+// Data banks and the bank-out stage
+module lsu_data_banks
+  import lsu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_core,
+  input  logic          scan_en,
+
+  // line at tag compare
+  input  logic          cmp_valid,
+  input  logic          squash,
+  input  logic          cmp_load,
+  input  logic          cmp_fence,
+  input  logic          cmp_acquire,
+  input  logic          cmp_release,
+  input  logic          cmp_last,
+  input  logic [4:0]    cmp_wave,
+  input  logic [5:0]    cmp_set,
+  input  logic [31:0]   cmp_lane_mask,
+  input  logic [159:0]  cmp_lane_word,
+
+  // bank drive at tag compare
+  input  logic          bank_load,
+  input  logic          bank_store,
+  input  logic          bank_enable,
+  input  logic          bank_write,
+  input  logic [1:0]    bank_way,
+  input  logic [1023:0] line_wdata,
+  input  logic [127:0]  line_wbe,
+
+  // registered outcome of tag compare
+  input  logic          held_stop,
+  input  logic          hit_partial,
+  input  logic          hit_local,
+  input  logic [5:0]    hit_set,
+  input  logic [1:0]    hit_way,
+
+  // miss unit
+  input  logic          miss_read,
+  input  logic          miss_write,
+  input  logic [7:0]    miss_address,
+  input  logic [1023:0] fill_data,
+
+  // return slot at the bank-out stage
+  output logic          in_valid,
+  output logic [1:0]    in_kind,
+  output logic          in_last,
+  output logic [4:0]    in_wave,
+  output logic [31:0]   in_mask,
+  output logic [159:0]  in_word,
+  output logic [1023:0] in_line,
+
+  // stores
+  output logic [1023:0] store_data,
+  output logic [127:0]  store_be,
+  output logic          local_retire,
+  output logic [4:0]    local_wave
+);
+
+  logic         cmp_owner;
+  logic         part_write;
+  logic [7:0]   part_address;
+
+  logic         slot_live;
+  logic         slot_valid;
+  logic [1:0]   slot_kind;
+  logic         slot_last;
+  logic [4:0]   slot_wave;
+  logic [31:0]  slot_mask;
+  logic [159:0] slot_word;
+  logic         slot_clk;
+  logic         out_clk;
+
+  assign cmp_owner = bank_load || bank_store;
+
+  // sixteen banks, bank b holds bytes 8b to 8b+7 of every line
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    lsu_data_bank u_bank (
+      .clk(clk),
+      .rst_core(rst_core),
+      .scan_en(scan_en),
+      .cmp_owner(cmp_owner),
+      .cmp_store(bank_store),
+      .cmp_enable(bank_enable),
+      .cmp_write(bank_write),
+      .cmp_set(cmp_set),
+      .cmp_way(bank_way),
+      .cmp_wdata(line_wdata[64*b +: 64]),
+      .cmp_wbe(line_wbe[8*b +: 8]),
+      .part_write(part_write),
+      .part_address(part_address),
+      .miss_read(miss_read),
+      .miss_write(miss_write),
+      .miss_address(miss_address),
+      .fill_data(fill_data[64*b +: 64]),
+      .bank_out(in_line[64*b +: 64]),
+      .store_data(store_data[64*b +: 64]),
+      .store_be(store_be[8*b +: 8])
+    );
+  end
+
+  // write a partial store two cycles after its read
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      part_write <= 1'b0;
+      local_retire <= 1'b0;
+    end else begin
+      part_write <= hit_partial;
+      local_retire <= hit_local;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_address <= {hit_set, hit_way};
+  end
+
+  // carry the return slot through the bank stage
+  assign slot_live = cmp_valid && !squash && (cmp_load || cmp_fence || cmp_acquire || cmp_release);
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      slot_valid <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      slot_valid <= slot_live;
+      in_valid <= slot_valid && !held_stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_wave <= cmp_wave;
+    in_wave <= slot_wave;
+  end
+
+  assign local_wave = in_wave;
+
+  lsu_clock_gate u_slot_gate (
+    .clk_in(clk),
+    .enable(slot_live),
+    .test_enable(scan_en),
+    .clk_out(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (cmp_load) begin
+      slot_kind <= RET_LOAD;
+    end else if (cmp_fence) begin
+      slot_kind <= RET_FENCE;
+    end else if (cmp_acquire) begin
+      slot_kind <= RET_ACQUIRE;
+    end else begin
+      slot_kind <= RET_RELEASE;
+    end
+    slot_last <= cmp_last || !cmp_load;
+    slot_mask <= cmp_load ? cmp_lane_mask : '0;
+    slot_word <= cmp_lane_word;
+  end
+
+  lsu_clock_gate u_out_gate (
+    .clk_in(clk),
+    .enable(slot_valid),
+    .test_enable(scan_en),
+    .clk_out(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    in_kind <= slot_kind;
+    in_last <= slot_last;
+    in_mask <= slot_mask;
+    in_word <= slot_word;
+  end
+
+endmodule

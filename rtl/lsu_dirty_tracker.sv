@@ -1,0 +1,80 @@
+// Byte-dirty masks and dirty-line vector
+module lsu_dirty_tracker
+  import lsu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_core,
+
+  // store hit that stays in the cache
+  input  logic         store_write,
+  input  logic [5:0]   store_set,
+  input  logic [1:0]   store_way,
+  input  logic [127:0] store_be,
+
+  // miss unit
+  input  logic         line_read,
+  input  logic         line_clear,
+  input  logic         mark_clean,
+  input  logic [7:0]   clean_index,
+  input  logic         clear_row,
+  input  logic [5:0]   line_set,
+  input  logic [1:0]   line_way,
+  input  logic [1:0]   read_way,
+
+  output logic [255:0] dirty_line,
+  output logic [127:0] dirty_be
+);
+
+  logic        write_enable;
+  logic [5:0]  write_set;
+  logic [63:0] write_data [8];
+  logic [63:0] write_mask [8];
+  logic [63:0] read_data [8];
+
+  // choose what the eight macros write
+  assign write_enable = store_write || line_clear || clear_row;
+  assign write_set = store_write ? store_set : line_set;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      write_data[k] = '0;
+      write_mask[k] = '0;
+      if (clear_row) begin
+        write_mask[k] = '1;
+      end else if (line_clear) begin
+        write_mask[k][16*line_way +: 16] = '1;
+      end else begin
+        write_data[k][16*store_way +: 16] = '1;
+        write_mask[k][16*store_way +: 16] = store_be[16*k +: 16];
+      end
+    end
+  end
+
+  // macro k holds bytes 16k to 16k+15, way w at bits 16w to 16w+15
+  for (genvar k = 0; k < 8; k++) begin : g_mask
+    lsu_sram_dirty u_macro (
+      .clk(clk),
+      .write_enable(write_enable),
+      .write_address(write_set),
+      .write_data(write_data[k]),
+      .write_mask(write_mask[k]),
+      .read_enable(line_read),
+      .read_address(line_set),
+      .read_data(read_data[k])
+    );
+
+    assign dirty_be[16*k +: 16] = read_data[k][16*read_way +: 16];
+  end
+
+  // one bit a line, index {set, way}
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      dirty_line <= '0;
+    end else if (store_write) begin
+      dirty_line[{store_set, store_way}] <= 1'b1;
+    end else if (mark_clean) begin
+      dirty_line[clean_index] <= 1'b0;
+    end
+  end
+
+endmodule
