@@ -8,6 +8,21 @@
     "rtl/lsu_sram_tag.sv",
     "rtl/lsu_sram_data.sv",
     "rtl/lsu_sram_dirty.sv",
+    "rtl/lsu_input_queue.sv",
+    "rtl/lsu_coalescer.sv",
+    "rtl/lsu_store_xbar.sv",
+    "rtl/lsu_load_xbar.sv",
+    "rtl/lsu_return.sv",
+    "rtl/lsu_config.sv",
+    "rtl/lsu_scoreboard.sv",
+    "rtl/lsu_issue.sv",
+    "rtl/lsu_tag_stage.sv",
+    "rtl/lsu_data_bank.sv",
+    "rtl/lsu_data_banks.sv",
+    "rtl/lsu_dirty_tracker.sv",
+    "rtl/lsu_store_miss_buffer.sv",
+    "rtl/lsu_l2_link.sv",
+    "rtl/lsu_miss_unit.sv",
     "rtl/mahimahi_lsu.sv"
   ],
   "inc": [],
