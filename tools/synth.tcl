@@ -57,6 +57,12 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Hold every instantiated clock gate, so that one whose enable turns out
+# constant is kept rather than removed
+set clock_gates [get_cells -hierarchical *u_icg]
+puts "synth: [llength $clock_gates] clock gates held"
+set_dont_touch $clock_gates
+
 synthesize -stages $report_dir/stages
 
 # Write the netlist and the register record
@@ -84,11 +90,46 @@ foreach cell [get_cells *] {
   if {[string match *_ASAP7_75t_SL $ref]} { incr slvt }
 }
 set share [expr {$total ? 100.0 * $slvt / $total : 0.0}]
-set summary [format "cells %d, SLVT %d (%.1f%%), macros %d, DATA_BANKS %d" $total $slvt $share $macro_count $data_banks]
-set handle [open $report_dir/summary.txt w]
-puts $handle $summary
+
+# Read each module's own cells and submodules from the report
+set handle [open $report_dir/cells_by_unit.txt]
+set module ""
+foreach line [split [read $handle] "\n"] {
+  if {[string match "=== design hierarchy*" $line]} {
+    set module ""
+  } elseif {[regexp {^=== (\S+) ===} $line -> module]} {
+    dict set own $module 0
+    dict set children $module {}
+  } elseif {$module eq ""} {
+    continue
+  } elseif {[regexp {^\s+(\d+)\s+\S+\s+cells$} $line -> count]} {
+    dict set own $module $count
+  } elseif {[regexp {^\s+(\d+)\s+-\s{3}(\S+)$} $line -> count child]} {
+    dict lappend children $module $child $count
+  }
+}
 close $handle
-puts "synth: $summary"
+
+# Add up a module with everything below it
+proc unit_cells {module} {
+  global own children
+  set sum [dict get $own $module]
+  foreach {child count} [dict get $children $module] {
+    incr sum [expr {$count * [unit_cells $child]}]
+  }
+  return $sum
+}
+
+# Write the summary, with the top's own glue logic as a unit of its own
+set lines [list [format "cells %d, SLVT %d (%.1f%%), macros %d, DATA_BANKS %d" $total $slvt $share $macro_count $data_banks]]
+lappend lines [format "%-24s %8d" "(top glue)" [dict get $own mahimahi_lsu]]
+foreach {child count} [dict get $children mahimahi_lsu] {
+  lappend lines [format "%-24s %8d" $child [expr {$count * [unit_cells $child]}]]
+}
+set handle [open $report_dir/summary.txt w]
+puts $handle [join $lines "\n"]
+close $handle
+puts "synth: [join $lines "\nsynth: "]"
 set handle [open $report_dir/results.txt]
 puts -nonewline [read $handle]
 close $handle
