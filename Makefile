@@ -1,0 +1,121 @@
+# Mahimahi-LSU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := final
+
+include tools/tools.mk
+-include protocol/model.mk
+-include tools/sim.mk
+
+RESULTS_DIR ?= build/lsu
+SYNTH_NETLIST := build/lsu/1_synth.v
+NETLIST ?= $(SYNTH_NETLIST)
+SDC_FILE ?= constraints/func.sdc
+LOG_DIR := $(RESULTS_DIR)/logs
+export FLOW_HOME RESULTS_DIR NETLIST SDC_FILE
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk \
+  $(wildcard tools/hooks/*.tcl)
+HASH := scripts/stage_hash.sh
+
+# Run one flow stage with its log
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
+endef
+
+.PHONY: FORCE synth floorplan place cts route final picture check-floorplan \
+  check-floorplan-bad early signoff clean
+
+# Synthesis
+$(RESULTS_DIR)/synth.hash: FORCE
+	@$(HASH) $@ "DATA_BANKS=$(DATA_BANKS)" design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
+
+$(SYNTH_NETLIST): $(RESULTS_DIR)/synth.hash
+	@mkdir -p $(LOG_DIR)
+	$(RUN_SYNTH) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+synth: $(NETLIST)
+
+# Floorplan, power grid, pins and scan flops
+$(RESULTS_DIR)/floorplan.hash: FORCE $(NETLIST)
+	@$(HASH) $@ "" $(NETLIST) flow/2_floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.hash
+	$(call run_stage,2_floorplan)
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+# Placement, scan chains, spares and repair
+$(RESULTS_DIR)/place.hash: FORCE $(RESULTS_DIR)/2_floorplan.odb
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/floorplan.hash)" flow/3_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.hash
+	$(call run_stage,3_place)
+
+place: $(RESULTS_DIR)/3_place.odb
+
+# Clock tree
+$(RESULTS_DIR)/cts.hash: FORCE $(RESULTS_DIR)/3_place.odb
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/place.hash)" flow/4_cts.tcl $(FLOW_COMMON)
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.hash
+	$(call run_stage,4_cts)
+
+cts: $(RESULTS_DIR)/4_cts.odb
+
+# Global and detailed routing
+$(RESULTS_DIR)/route.hash: FORCE $(RESULTS_DIR)/4_cts.odb
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/cts.hash)" flow/5_route.tcl $(FLOW_COMMON)
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.hash
+	$(call run_stage,5_route)
+
+route: $(RESULTS_DIR)/5_route.odb
+
+# Fill, DEF and GDS
+$(RESULTS_DIR)/final.hash: FORCE $(RESULTS_DIR)/5_route.odb
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/route.hash)" flow/6_final.tcl scripts/merge_gds.py $(FLOW_COMMON)
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/final.hash
+	$(call run_stage,6_final)
+	$(PYTHON_EXE) scripts/merge_gds.py $(RESULTS_DIR)/6_final.def $@ 2>&1 | tee -a $(LOG_DIR)/6_final.log
+
+final: $(RESULTS_DIR)/6_final.gds
+
+# Layout picture of the newest stage; PICTURE=doc/layout.png writes the one in the documents
+PICTURE ?= $(RESULTS_DIR)/layout.png
+PICTURE_WIDTH ?= 800
+PICTURE_DEF ?= $(lastword $(wildcard $(addprefix $(RESULTS_DIR)/,2_floorplan.def 3_place.def 4_cts.def 5_route.def 6_final.def)))
+picture:
+	@test -n "$(PICTURE_DEF)" || { echo "picture: no DEF in $(RESULTS_DIR)"; exit 1; }
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash scripts/layout_picture.tcl
+
+# Floorplan and scan targets on the placed design
+CHECK_STAGE ?= 3_place
+check-floorplan: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# The same check on a deliberately broken copy must fail
+check-floorplan-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@if CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=tests/cases/floorplan_bad.tcl $(PNR_RUN) scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the broken floorplan failed as it should"; \
+	fi
+
+# Sign-off
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run signoff/lsu.toml --early $(RESULTS_DIR)/3_place.def
+
+signoff: $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/lsu.toml
+
+# Layout products; synthesis stays
+clean:
+	rm -rf $(LOG_DIR) $(RESULTS_DIR)/reports $(RESULTS_DIR)/*.hash \
+	  $(addprefix $(RESULTS_DIR)/,2_floorplan.* 3_place.* 4_cts.* 5_route.* 6_final.* scan_chains.txt layout.png)
