@@ -1,0 +1,76 @@
+# Shared steps of the flow scripts
+
+source flow/settings.tcl
+
+set results_dir $::env(RESULTS_DIR)
+set sdc_file $::env(SDC_FILE)
+file mkdir $results_dir
+
+proc read_platform {} {
+  global tech_lef cell_lefs macro_lefs corners
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {corner tag} $corners {
+    foreach lib [corner_libs $tag] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  global sdc_file platform_dir dont_use
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use
+}
+
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc load_stage {stage} {
+  global results_dir
+  read_platform
+  read_db $results_dir/$stage.odb
+  read_constraints
+  set_layers
+}
+
+proc save_stage {stage {def 0}} {
+  global results_dir
+  write_db $results_dir/$stage.odb
+  if {$def} {
+    write_def $results_dir/$stage.def
+  }
+  puts "saved $results_dir/$stage.odb"
+}
+
+# Tool-specific additions live under tools/hooks and are optional
+proc run_hook {name} {
+  set hook tools/hooks/$name.tcl
+  if {[file exists $hook]} {
+    puts "hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc dbu {} {
+  return [[[ord::get_db] getTech] getDbUnitsPerMicron]
+}
+
+proc to_dbu {um} {
+  return [expr {round($um * [dbu])}]
+}
+
+proc to_um {value} {
+  return [expr {double($value) / [dbu]}]
+}

@@ -1,0 +1,112 @@
+# Flow settings of Mahimahi-LSU
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# Liberty by corner, LVT first
+set lib_dir $platform_dir/lib/NLDM
+proc corner_libs {corner} {
+  global lib_dir macro_masters
+  set libs {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend libs $lib_dir/$master.lib
+  }
+  return $libs
+}
+set corners {slow SS fast FF}
+
+# Design
+set top_module mahimahi_lsu
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set hold_buffer BUFx2_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+set filler_masters {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+
+# Floorplan
+set core_utilization 0.57
+set core_aspect 1.28
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# Macros
+set macro_halo 2.0
+set bank_channel 8.0
+set bank_middle_gap 18.9
+set dirty_column_gap 18.0
+set dirty_east_margin 23.0
+set dirty_stack_gap 1.0
+
+# Pins
+set pin_layers_west_east {M4 M6}
+set pin_layer_south M5
+set west_control_band 4.0
+set east_control_band 6.0
+set pin_corner_avoidance 2.16
+
+# Taps
+set tap_distance 20
+
+# M7 bands for the north-south routes of the chiplet
+set m7_band_count 8
+set m7_band_share [expr {1.0 / 3.0}]
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 pitch 5.4 offset 1.0}
+set m6_strap {width 0.288 pitch 5.4 offset 1.35}
+# M8 straps lie midway between M6 straps, so that no M6 to M9 via stack lands
+# under an M8 strap of the other net
+set m8_strap [list width 1.6 pitch 21.6 \
+  offset [expr {[dict get $m6_strap offset] + [dict get $m6_strap pitch] / 4}]]
+set m9_strap {width 1.6 spacing 1.6}
+set upper_cut_pitch 0.12
+
+# Scan
+set scan_chain_count 16
+
+# Placement
+set place_density 0.60
+set spare_cells {
+  SDFHx1_ASAP7_75t_L 4
+  NAND2x1_ASAP7_75t_L 4
+  NOR2x1_ASAP7_75t_L 4
+  INVx1_ASAP7_75t_L 4
+  AND2x2_ASAP7_75t_L 4
+  OR2x2_ASAP7_75t_L 4
+  XOR2x1_ASAP7_75t_L 2
+  AO22x1_ASAP7_75t_L 2
+  OAI21x1_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 2
+}
+set spare_offset 6.0
+
+# Timing groups reported at every stage
+set leader_loop_endpoints {u_coalescer.lanes_done* u_coalescer.line_* u_coalescer.g_lane*lane_mask*}
+set tag_macro_master fakeram7_64x256
+set bank_macro_master fakeram_256x64
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
