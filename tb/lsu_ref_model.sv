@@ -285,6 +285,7 @@ package lsu_ref_model_pkg;
       end
     endfunction
 
+    // tree pseudo-LRU, updated by load hits and fills only
     function void touch(int set, int way);
       if (way < 2) begin
         plru[set][0] = 1'b1;

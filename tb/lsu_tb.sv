@@ -1,0 +1,1609 @@
+// Mahimahi-LSU testbench
+module lsu_tb;
+
+  import lsu_pkg::*;
+  import lsu_ref_model_pkg::*;
+
+  // clocks and reset
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  real  period_ns = 0.9009;
+
+  // shader request
+  logic          sh_req_valid = 1'b0;
+  logic          sh_req_ready;
+  logic [1535:0] sh_req_addr = '0;
+  logic [1023:0] sh_req_data = '0;
+  logic [31:0]   sh_req_mask = '0;
+  logic [4:0]    sh_req_wave = '0;
+  logic [3:0]    sh_req_op = '0;
+  logic [1:0]    sh_req_scope = '0;
+
+  // shader return
+  logic          sh_ret_valid;
+  logic [1:0]    sh_ret_kind;
+  logic          sh_ret_last;
+  logic [4:0]    sh_ret_wave;
+  logic [1023:0] sh_ret_data;
+  logic [31:0]   sh_ret_mask;
+
+  // L2 link
+  logic          l2_req_valid;
+  logic          l2_req_write;
+  logic          l2_req_sys;
+  logic [47:7]   l2_req_addr;
+  logic [1023:0] l2_req_wdata;
+  logic [127:0]  l2_req_be;
+  logic          l2_req_credit;
+  logic          l2_link_up;
+  logic          l2_fill_valid;
+  logic [1023:0] l2_fill_data;
+
+  // scan, held off
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [15:0]   scan_in = '0;
+  logic [15:0]   scan_out;
+
+  mahimahi_lsu dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .sh_req_valid  (sh_req_valid),
+    .sh_req_ready  (sh_req_ready),
+    .sh_req_addr   (sh_req_addr),
+    .sh_req_data   (sh_req_data),
+    .sh_req_mask   (sh_req_mask),
+    .sh_req_wave   (sh_req_wave),
+    .sh_req_op     (sh_req_op),
+    .sh_req_scope  (sh_req_scope),
+    .sh_ret_valid  (sh_ret_valid),
+    .sh_ret_kind   (sh_ret_kind),
+    .sh_ret_last   (sh_ret_last),
+    .sh_ret_wave   (sh_ret_wave),
+    .sh_ret_data   (sh_ret_data),
+    .sh_ret_mask   (sh_ret_mask),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_write  (l2_req_write),
+    .l2_req_sys    (l2_req_sys),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_wdata  (l2_req_wdata),
+    .l2_req_be     (l2_req_be),
+    .l2_req_credit (l2_req_credit),
+    .l2_link_up    (l2_link_up),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_data  (l2_fill_data)
+  );
+
+  lsu_l2_model u_l2 (
+    .clk           (clk),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_write  (l2_req_write),
+    .l2_req_sys    (l2_req_sys),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_wdata  (l2_req_wdata),
+    .l2_req_be     (l2_req_be),
+    .l2_link_up    (l2_link_up),
+    .l2_req_credit (l2_req_credit),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_data  (l2_fill_data)
+  );
+
+  // run state
+  lsu_ref_model    model = new();
+  lsu_random       rng = new(64'd1);
+  string           test_name = "workload";
+  int unsigned     seed = 1;
+  longint unsigned cycle = 0;
+  longint unsigned max_cycles = 400000;
+  int unsigned     errors = 0;
+  bit              verbose = 1'b0;
+  bit              stopped = 1'b0;
+
+  // driver
+  instruction_t    send_queue[$];
+  int unsigned     bubble_percent = 0;
+  logic            valid_next = 1'b0;
+  instruction_t    offer_next = '0;
+  int unsigned     accepted = 0;
+  longint unsigned accept_cycle [int unsigned];
+  longint unsigned last_accept_cycle = 0;
+
+  // checkers
+  int unsigned     beats_checked = 0;
+  int unsigned     requests_checked = 0;
+  longint unsigned first_beat_cycle [int unsigned];
+  longint unsigned beat_cycles[$];
+  bit              log_beats = 1'b0;
+  int unsigned     credit_count = 0;
+  longint unsigned progress_cycle = 0;
+  int unsigned     watchdog_cycles = 4000;
+
+  // reset tracking: a copy of the three-stage synchronizer
+  bit              stage1 = 1'b1;
+  bit              stage2 = 1'b1;
+  bit              stage3 = 1'b1;
+  bit              armed = 1'b0;
+  bit              ports_reset_q = 1'b0;
+  bit              logic_reset_q = 1'b0;
+  int unsigned     since_release = 0;
+  bit              came_up = 1'b0;
+  int unsigned     resets_seen = 0;
+  longint unsigned up_cycle = 0;
+  bit              offered_at_up = 1'b0;
+  bit              taken_at_up = 1'b0;
+
+  // held return and link fields
+  logic [1:0]      hold_kind;
+  logic            hold_last;
+  logic [4:0]      hold_wave;
+  logic [31:0]     hold_mask;
+  logic [1023:0]   hold_data;
+  bit              hold_data_known = 1'b0;
+  bit              hold_ret_armed = 1'b0;
+  logic [40:0]     hold_addr;
+  logic            hold_write;
+  logic            hold_sys;
+  logic [1023:0]   hold_wdata;
+  logic [127:0]    hold_be;
+  bit              hold_req_armed = 1'b0;
+
+  // address regions: the block stores only to region A, and the bench writes
+  // the L2 behind the block's back only in region B
+  localparam logic [34:0] REGION_A = 35'h000_0100;
+  localparam logic [34:0] REGION_B = 35'h400_0000;
+
+  //--------------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(high_ns * 1.0ns) clk = 1'b1;
+      #(low_ns * 1.0ns) clk = 1'b0;
+    end
+  end
+
+  // scan_clk runs at its own period and drives nothing while test_mode is low
+  initial begin
+    forever begin
+      #(5.0ns) scan_clk = ~scan_clk;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // messages
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  task automatic stop_failed(string reason);
+    if (!stopped) begin
+      stopped = 1'b1;
+      $display("%s: %s", test_name, reason);
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end
+  endtask
+
+  function automatic string beat_text(logic [1:0] kind, logic [4:0] wave, logic last,
+                                      logic [31:0] mask);
+    return $sformatf("kind %0d wave %0d last %0d mask %h", kind, wave, last, mask);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // checks on the return port
+
+  task automatic check_beat();
+    beat_t expected;
+    if (model.beats.size() == 0) begin
+      fail($sformatf("unexpected beat: %s", beat_text(sh_ret_kind, sh_ret_wave, sh_ret_last,
+                                                         sh_ret_mask)));
+      return;
+    end
+    expected = model.beats.pop_front();
+    beats_checked++;
+    progress_cycle = cycle;
+    if (expected.first) begin
+      first_beat_cycle[expected.instruction] = cycle;
+    end
+    if (log_beats) begin
+      beat_cycles.push_back(cycle);
+    end
+
+    // fields
+    if (sh_ret_kind !== expected.kind || sh_ret_wave !== expected.wave ||
+        sh_ret_last !== expected.last || sh_ret_mask !== expected.mask) begin
+      fail($sformatf("beat of instruction %0d: seen %s, expected %s", expected.instruction,
+                     beat_text(sh_ret_kind, sh_ret_wave, sh_ret_last, sh_ret_mask),
+                     beat_text(expected.kind, expected.wave, expected.last, expected.mask)));
+    end
+    if (sh_ret_data !== expected.data) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (sh_ret_data[32*i +: 32] !== expected.data[32*i +: 32]) begin
+          fail($sformatf("beat of instruction %0d, lane %0d: data %h, expected %h",
+                         expected.instruction, i, sh_ret_data[32*i +: 32],
+                         expected.data[32*i +: 32]));
+          break;
+        end
+      end
+    end
+
+    // A FENCE or RELEASE beat means that its wave's earlier writes were sent, and
+    // a RELEASE or ACQUIRE beat that its own write-backs were sent.
+    if (expected.kind != RET_LOAD) begin
+      foreach (model.requests[k]) begin
+        if (model.requests[k].instruction == expected.instruction ||
+            (expected.kind != RET_ACQUIRE && model.requests[k].wave == expected.wave &&
+             model.requests[k].instruction < expected.instruction)) begin
+          fail($sformatf("completion of instruction %0d (wave %0d) before its request to line %h was sent",
+                         expected.instruction, expected.wave, model.requests[k].line_addr));
+          break;
+        end
+      end
+    end
+
+    hold_kind = sh_ret_kind;
+    hold_last = sh_ret_last;
+    hold_wave = sh_ret_wave;
+    hold_mask = sh_ret_mask;
+    hold_data = sh_ret_data;
+    hold_data_known = 1'b1;
+  endtask
+
+  task automatic check_return_hold();
+    if (!hold_ret_armed) begin
+      return;
+    end
+    if (sh_ret_kind !== hold_kind || sh_ret_last !== hold_last || sh_ret_wave !== hold_wave ||
+        sh_ret_mask !== hold_mask) begin
+      fail($sformatf("return fields moved without a beat: %s, held %s",
+                     beat_text(sh_ret_kind, sh_ret_wave, sh_ret_last, sh_ret_mask),
+                     beat_text(hold_kind, hold_wave, hold_last, hold_mask)));
+      hold_ret_armed = 1'b0;
+    end else if (hold_data_known && sh_ret_data !== hold_data) begin
+      fail("sh_ret_data moved without a beat");
+      hold_ret_armed = 1'b0;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // checks on the L2 link
+
+  function automatic string request_text(bit write, bit sys, logic [40:0] line_addr,
+                                         logic [127:0] be);
+    if (write) begin
+      return $sformatf("write line %h sys %0d be %h", line_addr, sys, be);
+    end
+    return $sformatf("read line %h sys %0d", line_addr, sys);
+  endfunction
+
+  function automatic bit request_matches(l2_request_t expected);
+    if (l2_req_write !== expected.write || l2_req_addr !== expected.line_addr) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_request();
+    int          found;
+    l2_request_t expected;
+    progress_cycle = cycle;
+
+    // protocol
+    if (credit_count == 0) begin
+      fail("l2_req_valid without a credit");
+    end
+    if (l2_req_write === 1'b1 && l2_req_be === '0) begin
+      fail($sformatf("write to line %h with no byte enabled", l2_req_addr));
+    end
+    if (^{l2_req_write, l2_req_sys, l2_req_addr} === 1'bx ||
+        (l2_req_write === 1'b1 && ^l2_req_be === 1'bx)) begin
+      fail("L2 request fields unknown");
+    end
+
+    if (model.requests.size() == 0) begin
+      fail($sformatf("unexpected request: %s", request_text(l2_req_write, l2_req_sys,
+                                                             l2_req_addr, l2_req_be)));
+      return;
+    end
+
+    // ordered head, or any member of the head's group
+    found = -1;
+    if (model.requests[0].group == 0) begin
+      found = 0;
+    end else begin
+      for (int k = 0; k < model.requests.size(); k++) begin
+        if (model.requests[k].group != model.requests[0].group) begin
+          break;
+        end
+        if (request_matches(model.requests[k])) begin
+          found = k;
+          break;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("request %s is none of the %0d write-backs expected now",
+                     request_text(l2_req_write, l2_req_sys, l2_req_addr, l2_req_be),
+                     model.requests.size()));
+      return;
+    end
+    expected = model.requests[found];
+    model.requests.delete(found);
+    requests_checked++;
+
+    // fields
+    if (!request_matches(expected) || l2_req_sys !== expected.sys ||
+        (expected.write && l2_req_be !== expected.be)) begin
+      fail($sformatf("request seen %s, expected %s (instruction %0d)",
+                     request_text(l2_req_write, l2_req_sys, l2_req_addr, l2_req_be),
+                     request_text(expected.write, expected.sys, expected.line_addr, expected.be),
+                     expected.instruction));
+    end else if (expected.write) begin
+      for (int b = 0; b < LINE_BYTES; b++) begin
+        if (expected.be[b] && l2_req_wdata[8*b +: 8] !== expected.data[8*b +: 8]) begin
+          fail($sformatf("write to line %h, byte %0d: %h, expected %h", expected.line_addr, b,
+                         l2_req_wdata[8*b +: 8], expected.data[8*b +: 8]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_request_hold(bit request);
+    if (!hold_req_armed) begin
+      return;
+    end
+    if (!request && (l2_req_addr !== hold_addr || l2_req_write !== hold_write ||
+                     l2_req_sys !== hold_sys)) begin
+      fail("l2_req_addr, l2_req_write or l2_req_sys moved without a request");
+      hold_req_armed = 1'b0;
+    end else if (!(request && l2_req_write === 1'b1) &&
+                 (l2_req_wdata !== hold_wdata || l2_req_be !== hold_be)) begin
+      fail("l2_req_wdata or l2_req_be moved without a write");
+      hold_req_armed = 1'b0;
+    end
+  endtask
+
+  task automatic take_request_hold();
+    hold_addr = l2_req_addr;
+    hold_write = l2_req_write;
+    hold_sys = l2_req_sys;
+    hold_wdata = l2_req_wdata;
+    hold_be = l2_req_be;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset edges, as the interface gives them from the synchronizer
+
+  task automatic track_reset();
+    bit ports_reset_now;
+    bit logic_reset_now;
+
+    // closed ports after the port flops were reset at the previous edge
+    if (ports_reset_q) begin
+      if (!armed) begin
+        $display("%s: reset has acted at cycle %0d", test_name, cycle);
+      end
+      armed = 1'b1;
+      if (sh_req_ready !== 1'b0 || sh_ret_valid !== 1'b0 || l2_req_valid !== 1'b0 ||
+          l2_link_up !== 1'b0) begin
+        fail($sformatf("port open during reset: ready %b ret_valid %b req_valid %b link_up %b",
+                       sh_req_ready, sh_ret_valid, l2_req_valid, l2_link_up));
+      end
+    end
+
+    // reset values after the logic was reset at the previous edge
+    if (logic_reset_q) begin
+      if (sh_ret_kind !== '0 || sh_ret_last !== 1'b0 || sh_ret_wave !== '0 ||
+          sh_ret_mask !== '0) begin
+        fail("return fields not zero after reset");
+      end
+      if (l2_req_addr !== '0 || l2_req_write !== 1'b0 || l2_req_sys !== 1'b0) begin
+        fail("l2_req_addr, l2_req_write or l2_req_sys not zero after reset");
+      end
+      hold_kind = '0;
+      hold_last = 1'b0;
+      hold_wave = '0;
+      hold_mask = '0;
+      hold_data_known = 1'b0;
+      hold_ret_armed = 1'b1;
+      take_request_hold();
+      hold_req_armed = 1'b1;
+    end
+
+    // clearing after reset, then ready and link together
+    if (armed && !logic_reset_q && !came_up) begin
+      since_release++;
+      if (since_release <= 63 && (sh_req_ready !== 1'b0 || l2_link_up !== 1'b0)) begin
+        fail($sformatf("ready or link up at r+%0d, before the tags were cleared",
+                       since_release + 3));
+      end
+      if (sh_req_ready !== l2_link_up) begin
+        fail($sformatf("sh_req_ready %b and l2_link_up %b did not rise together", sh_req_ready,
+                       l2_link_up));
+      end
+      if (sh_req_ready === 1'b1 && l2_link_up === 1'b1) begin
+        came_up = 1'b1;
+        up_cycle = cycle;
+        $display("%s: ready and link up sampled at r+%0d (cycle %0d)", test_name,
+                 since_release + 3, cycle);
+      end else if (since_release >= 78) begin
+        fail("sh_req_ready and l2_link_up still low at r+81");
+        stop_failed("the block did not come out of reset");
+      end
+    end
+    if (armed && came_up && l2_link_up !== 1'b1 && !ports_reset_q) begin
+      fail("l2_link_up fell outside reset");
+    end
+
+    // stage copies; the edge that sees a low stage resets its flops
+    ports_reset_now = !stage2 || !stage3;
+    logic_reset_now = !stage3;
+    stage3 = stage2;
+    stage2 = stage1;
+    stage1 = (rst_n === 1'b1);
+    ports_reset_q = ports_reset_now;
+    logic_reset_q = logic_reset_now;
+    if (logic_reset_now) begin
+      since_release = 0;
+      came_up = 1'b0;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // the edge: sample, check, decide the next drive
+
+  always @(posedge clk) begin
+    bit was_accepted;
+    cycle++;
+    track_reset();
+
+    // a reset has dropped whatever was in flight
+    if (logic_reset_q && armed) begin
+      if (model.beats.size() > 0 || model.requests.size() > 0) begin
+        $display("%s: reset dropped %0d beats and %0d requests still expected", test_name,
+                 model.beats.size(), model.requests.size());
+      end
+      model.resync();
+      u_l2.copy_image(model);
+      credit_count = 0;
+    end
+
+    // acceptance
+    was_accepted = 1'b0;
+    if (armed && sh_req_valid) begin
+      if (sh_req_ready === 1'b1) begin
+        was_accepted = 1'b1;
+      end else if (sh_req_ready !== 1'b0) begin
+        fail("sh_req_ready unknown");
+      end
+    end
+    if (came_up && cycle == up_cycle) begin
+      offered_at_up = sh_req_valid;
+      taken_at_up = was_accepted;
+    end
+    if (was_accepted) begin
+      instruction_t instr;
+      instr = send_queue.pop_front();
+      model.accept(instr);
+      accepted++;
+      accept_cycle[model.instruction_count] = cycle;
+      last_accept_cycle = cycle;
+      progress_cycle = cycle;
+      if (verbose) begin
+        $display("cycle %0d: accepted %0d %s wave %0d scope %0d mask %h, %0d lines", cycle,
+                 model.instruction_count, op_name(instr.op), instr.wave, instr.scope, instr.mask,
+                 model.lines.size());
+      end
+    end
+
+    // return port
+    if (armed && !ports_reset_q) begin
+      if (sh_ret_valid === 1'b1) begin
+        check_beat();
+      end else if (sh_ret_valid === 1'b0) begin
+        check_return_hold();
+      end else begin
+        fail("sh_ret_valid unknown");
+      end
+    end
+
+    // link
+    if (armed && !ports_reset_q && !logic_reset_q) begin
+      if (l2_req_valid === 1'b1) begin
+        if (l2_link_up !== 1'b1) begin
+          fail("l2_req_valid while l2_link_up is low");
+        end
+        check_request_hold(1'b1);
+        check_request();
+        take_request_hold();
+        credit_count--;
+      end else if (l2_req_valid === 1'b0) begin
+        check_request_hold(1'b0);
+      end else begin
+        fail("l2_req_valid unknown");
+      end
+    end
+    if (logic_reset_q) begin
+      credit_count = 0;
+    end else if (l2_req_credit) begin
+      credit_count++;
+      if (credit_count > 31) begin
+        fail("the L2 model granted more than 31 credits");
+      end
+    end
+    if (l2_fill_valid) begin
+      progress_cycle = cycle;
+    end
+
+    // watchdog
+    if (send_queue.size() > 0 || model.beats.size() > 0 || model.requests.size() > 0 ||
+        !u_l2.idle()) begin
+      if (cycle - progress_cycle > watchdog_cycles) begin
+        fail($sformatf("no progress for %0d cycles: %0d to send, %0d beats and %0d requests expected",
+                       watchdog_cycles, send_queue.size(), model.beats.size(),
+                       model.requests.size()));
+        stop_failed("watchdog");
+      end
+    end else begin
+      progress_cycle = cycle;
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("run longer than %0d cycles", max_cycles));
+      stop_failed("watchdog");
+    end
+    if (errors >= 12) begin
+      stop_failed("too many errors");
+    end
+
+    // next offer; an offer not yet taken may be withdrawn
+    valid_next = 1'b0;
+    if (armed && send_queue.size() > 0 && !(bubble_percent > 0 && rng.chance(bubble_percent))) begin
+      valid_next = 1'b1;
+      offer_next = send_queue[0];
+    end
+  end
+
+  // inputs change at the falling edge, away from every sampling edge
+  always @(negedge clk) begin
+    sh_req_valid = valid_next;
+    if (valid_next) begin
+      sh_req_op = offer_next.op;
+      sh_req_scope = offer_next.scope;
+      sh_req_wave = offer_next.wave;
+      sh_req_mask = offer_next.mask;
+      sh_req_addr = offer_next.addr;
+      sh_req_data = offer_next.data;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // stimulus helpers
+
+  function automatic logic [40:0] line_at(logic [34:0] line_tag, int set);
+    return {line_tag, 6'(set)};
+  endfunction
+
+  function automatic instruction_t blank(logic [3:0] op, logic [1:0] scope, logic [4:0] wave);
+    instruction_t instr;
+    instr = '0;
+    instr.op = op;
+    instr.scope = scope;
+    instr.wave = wave;
+    return instr;
+  endfunction
+
+  // FENCE, ACQUIRE and RELEASE carry random lanes, which they must ignore.
+  function automatic instruction_t sync_op(logic [3:0] op, logic [1:0] scope, logic [4:0] wave);
+    instruction_t instr;
+    instr = blank(op, scope, wave);
+    instr.mask = rng.word();
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {rng.word(), rng.word()[15:0]};
+    end
+    instr.data = rng.line_bits();
+    return instr;
+  endfunction
+
+  // every word of one line, lane i on word i
+  function automatic instruction_t full_line(logic [3:0] op, logic [40:0] line_addr,
+                                             logic [4:0] wave, logic [1:0] scope);
+    instruction_t instr;
+    instr = blank(op, scope, wave);
+    instr.mask = '1;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {line_addr, 5'(i), 2'(rng.range(0, 3))};
+    end
+    instr.data = rng.line_bits();
+    return instr;
+  endfunction
+
+  // words first to first+count-1 of one line, in lanes 0 up
+  function automatic instruction_t words(logic [3:0] op, logic [40:0] line_addr, int first,
+                                         int count, logic [4:0] wave, logic [1:0] scope);
+    instruction_t instr;
+    instr = blank(op, scope, wave);
+    for (int i = 0; i < count; i++) begin
+      instr.mask[i] = 1'b1;
+      instr.addr[48*i +: 48] = {line_addr, 5'(first + i), 2'b00};
+      instr.data[32*i +: 32] = rng.word();
+    end
+    return instr;
+  endfunction
+
+  function automatic instruction_t config_ctrl(bit write_through, bit lane0_active);
+    instruction_t instr;
+    instr = blank(OP_CONFIG, 2'(rng.range(0, 3)), 5'(rng.range(0, 31)));
+    instr.mask = lane0_active ? 32'h1 : 32'hFFFF_FFFE;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {40'(rng.word()), 6'(CFG_CTRL), 2'(rng.range(0, 3))};
+      instr.data[32*i +: 32] = {rng.word()[31:2], 1'b0, write_through};
+    end
+    return instr;
+  endfunction
+
+  function automatic void send(instruction_t instr);
+    send_queue.push_back(instr);
+  endfunction
+
+  task automatic tick(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit link_idle();
+    return send_queue.size() == 0 && model.beats.size() == 0 && model.requests.size() == 0 &&
+           u_l2.idle() && u_l2.credits_owed() == 0 &&
+           credit_count == u_l2.credit_pool + u_l2.withheld && came_up && !valid_next;
+  endfunction
+
+  // wait until every beat and request is in, every credit is back, and nothing moves
+  task automatic wait_idle();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 8) begin
+      @(posedge clk);
+      #1ps;
+      waited++;
+      if (link_idle() && l2_req_valid !== 1'b1 && sh_ret_valid !== 1'b1) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (waited > 50000) begin
+        fail($sformatf("not idle after %0d cycles: %0d to send, %0d beats and %0d requests expected, %0d credits held",
+                       waited, send_queue.size(), model.beats.size(), model.requests.size(),
+                       credit_count));
+        stop_failed("watchdog");
+      end
+    end
+    if (model.inconsistencies > 0) begin
+      fail($sformatf("the model disagrees with itself %0d times", model.inconsistencies));
+      model.inconsistencies = 0;
+    end
+  endtask
+
+  task automatic wait_up();
+    while (!came_up) begin
+      @(posedge clk);
+      #1ps;
+    end
+  endtask
+
+  // wait until the queue of instructions to send is short
+  task automatic wait_queue(int depth);
+    while (send_queue.size() > depth) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // rst_n low across the given number of rising edges, changed at falling edges
+  task automatic pulse_reset(int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    resets_seen++;
+  endtask
+
+  function automatic void external_write(logic [40:0] line_addr, logic [127:0] be,
+                                         logic [1023:0] bits);
+    u_l2.external_write(line_addr, be, bits);
+    model.external_write(line_addr, be, bits);
+  endfunction
+
+  // close with a RELEASE of every wave, then compare the L2 with the model
+  task automatic close_and_check(string name);
+    int unsigned bad;
+    wait_idle();
+    for (int w = 0; w < WAVES; w++) begin
+      send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'(w)));
+    end
+    wait_idle();
+    bad = u_l2.compare_image(model, 1'b1);
+    if (bad > 0) begin
+      fail($sformatf("%s: %0d L2 lines differ from the model after the closing RELEASE", name, bad));
+    end
+    if (model.dirty_lines() != 0) begin
+      fail($sformatf("%s: the model still holds %0d dirty lines", name, model.dirty_lines()));
+    end
+    $display("%s: L2 image checked, %0d lines differ", name, bad);
+  endtask
+
+  task automatic report(string name);
+    $display("%s: %0d instructions, %0d beats and %0d requests checked, cycle %0d", name, accepted,
+             beats_checked, requests_checked, cycle);
+    $display("%s: load hits %0d, misses %0d, store hits %0d, misses %0d, write-backs %0d, epoch wraps %0d",
+             name, model.load_hits, model.load_misses, model.store_hits, model.store_misses,
+             model.write_backs, model.epoch_wraps);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // tests
+
+  task automatic begin_test(string name);
+    $display("TEST %s: start at cycle %0d", name, cycle);
+  endtask
+
+  task automatic end_test(string name);
+    wait_idle();
+    $display("TEST %s: done at cycle %0d, %0d errors so far", name, cycle, errors);
+  endtask
+
+  // bring the epoch to the given value with ACQUIREs of agent scope
+  task automatic advance_epoch_to(int target);
+    int steps;
+    steps = (target - int'(model.epoch) + 64) % 64;
+    for (int k = 0; k < steps; k++) begin
+      send(sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'(k)));
+    end
+    wait_idle();
+  endtask
+
+  task automatic load_lines(logic [40:0] lines[$], logic [4:0] wave);
+    foreach (lines[k]) begin
+      send(full_line(OP_LOAD, lines[k], wave, SCOPE_WAVEFRONT));
+    end
+    wait_idle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // sustained coalesced traffic
+
+  task automatic test_workload();
+    logic [40:0]     lines[$];
+    int unsigned     window;
+    int unsigned     first;
+    longint unsigned span;
+    real             line_rate;
+
+    begin_test("workload");
+    u_l2.set_timing(2, 6, 1, 4);
+    u_l2.set_pool(16);
+
+    // fill 128 lines, two ways of every set
+    for (int set = 0; set < SETS; set++) begin
+      for (int t = 0; t < 2; t++) begin
+        lines.push_back(line_at(REGION_A + 35'(t), set));
+      end
+    end
+    $display("workload: loading %0d lines", lines.size());
+    load_lines(lines, 5'd0);
+
+    // back-to-back full-line loads and stores that hit
+    window = 1200;
+    first = model.instruction_count + 1;
+    $display("workload: %0d back-to-back line slots", window);
+    for (int k = 0; k < window; k++) begin
+      logic [3:0] op;
+      op = rng.chance(50) ? OP_LOAD : OP_STORE_W;
+      send(full_line(op, lines[rng.range(0, lines.size() - 1)], 5'(k), 2'(rng.range(0, 1))));
+    end
+    while (send_queue.size() > 0) begin
+      tick(300);
+      $display("workload: %0d accepted, %0d beats checked", accepted, beats_checked);
+    end
+    wait_idle();
+
+    span = accept_cycle[first + window - 1] - accept_cycle[first] + 1;
+    line_rate = real'(window) / real'(span);
+    $display("workload: %0d lines accepted in %0d cycles", window, span);
+    $display("FIGURE line_rate %0.3f", line_rate);
+    if (span != window) begin
+      fail($sformatf("full-line hits took %0d cycles for %0d slots", span, window));
+    end
+    $display("workload: %0d dirty lines before the closing release", model.dirty_lines());
+    end_test("workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // load-hit latency, empty pipeline
+
+  task automatic latency_case(string name, instruction_t instr, ref int worst);
+    int unsigned     index;
+    longint unsigned start;
+    wait_idle();
+    beat_cycles.delete();
+    log_beats = 1'b1;
+    send(instr);
+    wait_idle();
+    log_beats = 1'b0;
+    index = model.instruction_count;
+    start = accept_cycle[index];
+    if (beat_cycles.size() != model.lines.size()) begin
+      fail($sformatf("latency %s: %0d beats for %0d lines", name, beat_cycles.size(),
+                     model.lines.size()));
+      return;
+    end
+    foreach (beat_cycles[k]) begin
+      int latency;
+      latency = int'(beat_cycles[k] - start);
+      if (latency != 8 + k) begin
+        fail($sformatf("latency %s: beat %0d at n+%0d, expected n+%0d", name, k, latency, 8 + k));
+      end
+    end
+    if (int'(beat_cycles[0] - start) > worst) begin
+      worst = int'(beat_cycles[0] - start);
+    end
+    $display("latency: %s, %0d lines, first beat at n+%0d", name, beat_cycles.size(),
+             beat_cycles[0] - start);
+  endtask
+
+  task automatic test_latency();
+    logic [40:0]  lines[$];
+    instruction_t instr;
+    int           worst;
+
+    begin_test("latency");
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(line_at(REGION_A + 35'(k), 3 + 7 * k));
+    end
+    load_lines(lines, 5'd2);
+    worst = 0;
+
+    latency_case("full line", full_line(OP_LOAD, lines[0], 5'd1, SCOPE_WAVEFRONT), worst);
+    instr = full_line(OP_LOAD, lines[1], 5'd9, SCOPE_SYSTEM);
+    instr.mask = 32'h0F00_F0F1;
+    latency_case("some lanes, system scope", instr, worst);
+
+    // four lines, lanes dealt round the lines
+    instr = full_line(OP_LOAD, lines[0], 5'd30, SCOPE_AGENT);
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {lines[i % 4], 5'(rng.range(0, 31)), 2'b00};
+    end
+    latency_case("four lines", instr, worst);
+
+    instr = words(OP_LOAD, lines[2], 31, 1, 5'd4, SCOPE_WORKGROUP);
+    latency_case("one lane", instr, worst);
+
+    // after a store to the same line
+    send(words(OP_STORE_W, lines[3], 0, 4, 5'd6, SCOPE_WAVEFRONT));
+    latency_case("after a store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT), worst);
+
+    $display("FIGURE load_hit_latency %0d", worst);
+    end_test("latency");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // random mixed traffic
+
+  logic [40:0] pool_a[$];
+  logic [40:0] pool_b[$];
+
+  task automatic make_pools(int sets, int tags_a);
+    int chosen[$];
+    pool_a.delete();
+    pool_b.delete();
+    while (chosen.size() < sets) begin
+      int set;
+      set = rng.range(0, SETS - 1);
+      if (!(set inside {chosen})) begin
+        chosen.push_back(set);
+      end
+    end
+    foreach (chosen[k]) begin
+      for (int t = 0; t < tags_a; t++) begin
+        pool_a.push_back(line_at(REGION_A + 35'(t * 3), chosen[k]));
+      end
+      pool_b.push_back(line_at(REGION_B, chosen[k]));
+    end
+  endtask
+
+  function automatic logic [40:0] pick_line(bit for_store);
+    if (!for_store && rng.chance(20)) begin
+      return pool_b[rng.range(0, pool_b.size() - 1)];
+    end
+    return pool_a[rng.range(0, pool_a.size() - 1)];
+  endfunction
+
+  function automatic instruction_t random_access(logic [3:0] op);
+    instruction_t instr;
+    bit           store;
+    int           pattern;
+    logic [40:0]  lines[4];
+    int           count;
+
+    store = (op != OP_LOAD);
+    instr = blank(op, 2'(rng.range(0, 3)), 5'(rng.chance(80) ? rng.range(0, 7) : rng.range(0, 31)));
+    case (rng.range(0, 9))
+      0, 1, 2, 3, 4, 5: instr.mask = '1;
+      6, 7:             instr.mask = rng.word();
+      8:                instr.mask = 32'(1) << rng.range(0, 31);
+      default:          instr.mask = rng.chance(50) ? '0 : rng.word() & rng.word();
+    endcase
+    count = rng.range(2, 4);
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = pick_line(store);
+    end
+    pattern = rng.range(0, 9);
+    for (int i = 0; i < LANES; i++) begin
+      logic [40:0] line_addr;
+      logic [4:0]  word;
+      case (pattern)
+        0, 1, 2, 3: begin
+          line_addr = lines[0];
+          word = 5'(i + 7 * count);
+        end
+        4, 5: begin
+          line_addr = lines[rng.range(0, count - 1)];
+          word = 5'(rng.range(0, 31));
+        end
+        6: begin
+          line_addr = pick_line(store);
+          word = 5'(rng.range(0, 31));
+        end
+        7, 8: begin
+          line_addr = lines[rng.range(0, 1)];
+          word = 5'(rng.range(0, 2));
+        end
+        default: begin
+          line_addr = (i < 16) ? lines[0] : lines[1];
+          word = 5'(i + 16);
+        end
+      endcase
+      instr.addr[48*i +: 48] = {line_addr, word, 2'(rng.range(0, 3))};
+      instr.data[32*i +: 32] = rng.word();
+    end
+    return instr;
+  endfunction
+
+  function automatic instruction_t random_instruction(bit allow_acquire);
+    int choice;
+    choice = rng.range(0, 99);
+    if (choice < 36) begin
+      return random_access(OP_LOAD);
+    end else if (choice < 44) begin
+      return random_access(OP_STORE_B);
+    end else if (choice < 52) begin
+      return random_access(OP_STORE_H);
+    end else if (choice < 74) begin
+      return random_access(OP_STORE_W);
+    end else if (choice < 79) begin
+      return sync_op(OP_FENCE, 2'(rng.range(0, 3)), 5'(rng.range(0, 7)));
+    end else if (choice < 85 && allow_acquire) begin
+      return sync_op(OP_ACQUIRE, 2'(rng.range(0, 3)), 5'(rng.range(0, 7)));
+    end else if (choice < 91) begin
+      return sync_op(OP_RELEASE, 2'(rng.range(0, 3)), 5'(rng.range(0, 7)));
+    end else if (choice < 96) begin
+      instruction_t instr;
+      instr = config_ctrl(rng.chance(50), !rng.chance(15));
+      if (rng.chance(15)) begin
+        instr.addr[7:2] = 6'(rng.range(1, 63));
+      end
+      return instr;
+    end else begin
+      instruction_t instr;
+      instr = random_access(OP_STORE_W);
+      instr.op = rng.chance(20) ? 4'd7 : 4'(rng.range(9, 15));
+      return instr;
+    end
+  endfunction
+
+  task automatic random_link_settings();
+    int latency_max;
+    latency_max = rng.range(1, 80);
+    if (rng.chance(15)) begin
+      u_l2.set_timing(rng.range(1, latency_max), latency_max, 50, 50);
+    end else begin
+      u_l2.set_timing(rng.range(1, latency_max), latency_max, 1, rng.range(1, 24));
+    end
+    u_l2.set_pool(rng.chance(10) ? 31 : rng.range(1, 8));
+    bubble_percent = rng.chance(30) ? rng.range(5, 40) : 0;
+  endtask
+
+  // another agent writes region B while the block is idle; an ACQUIRE follows at once
+  task automatic random_external_writes();
+    wait_idle();
+    for (int k = 0; k < 3; k++) begin
+      logic [127:0] be;
+      be = {rng.next(), rng.next()};
+      external_write(pool_b[rng.range(0, pool_b.size() - 1)], be, rng.line_bits());
+    end
+    send(sync_op(OP_ACQUIRE, rng.chance(50) ? SCOPE_AGENT : SCOPE_SYSTEM, 5'(rng.range(0, 31))));
+  endtask
+
+  task automatic random_phase(string name, int count, bit allow_acquire);
+    for (int k = 0; k < count; k++) begin
+      if (k % 100 == 0) begin
+        random_link_settings();
+        if (rng.chance(40)) begin
+          random_external_writes();
+        end
+      end
+      send(random_instruction(allow_acquire));
+      if (send_queue.size() > 24) begin
+        wait_queue(8);
+      end
+      if (k % 250 == 249) begin
+        $display("random: %s, %0d of %0d sent, %0d beats and %0d requests checked", name, k + 1,
+                 count, beats_checked, requests_checked);
+      end
+    end
+  endtask
+
+  task automatic test_random(int count);
+    begin_test("random");
+
+    // up to four tags a set, so every victim is known
+    make_pools(8, 3);
+    random_phase("known victims", count / 3, 1'b1);
+    wait_idle();
+
+    // six tags a set, so pseudo-LRU victims and dirty evictions
+    make_pools(6, 6);
+    random_phase("evictions", count / 3, 1'b1);
+    wait_idle();
+
+    // epoch wrap with dirty lines, loads right behind it
+    $display("random: epoch wrap from epoch %0d", model.epoch);
+    while (model.epoch != 6'd63) begin
+      int steps;
+      steps = 63 - int'(model.epoch);
+      for (int k = 0; k < steps; k++) begin
+        send(sync_op(OP_ACQUIRE, rng.chance(50) ? SCOPE_AGENT : SCOPE_SYSTEM, 5'(rng.range(0, 7))));
+        send(random_instruction(1'b0));
+      end
+      wait_idle();
+    end
+    make_pools(6, 3);
+    for (int k = 0; k < 12; k++) begin
+      send(random_access(OP_STORE_W));
+    end
+    send(sync_op(OP_ACQUIRE, SCOPE_SYSTEM, 5'd3));
+    for (int k = 0; k < 12; k++) begin
+      send(random_access(OP_LOAD));
+    end
+    wait_idle();
+    if (u_l2.compare_image(model, 1'b1) > 0) begin
+      fail("L2 image differs after the epoch wrap");
+    end
+
+    make_pools(8, 3);
+    random_phase("after the wrap", count / 3, 1'b1);
+    bubble_percent = 0;
+    end_test("random");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // findings of the design review
+
+  task automatic r1_stale_row();
+    localparam logic [34:0] TAG = REGION_A + 35'h40;
+    logic [40:0] lines[$];
+    logic [40:0] b_line;
+
+    begin_test("r1_stale_row");
+    advance_epoch_to(0);
+
+    // set 5 holds T in way 1, set 9 holds T in way 2
+    lines = '{line_at(REGION_A + 35'h41, 5), line_at(TAG, 5), line_at(REGION_A + 35'h42, 9),
+              line_at(REGION_A + 35'h43, 9), line_at(TAG, 9)};
+    load_lines(lines, 5'd3);
+    b_line = line_at(REGION_B + 35'h40, 20);
+    load_lines('{b_line}, 5'd3);
+
+    // RELEASE walks set 5 while loads of tag T in other sets follow at once
+    for (int round = 0; round < 2; round++) begin
+      send(words(OP_STORE_W, line_at(TAG, 5), 4 * round, 4, 5'd3, SCOPE_WAVEFRONT));
+      wait_idle();
+      send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd4));
+      send(full_line(OP_LOAD, line_at(TAG, 9), 5'd4, SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, line_at(TAG, 13 + round), 5'd4, SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'h42, 9), 5'd4, SCOPE_WAVEFRONT));
+      wait_idle();
+      $display("r1_stale_row: release round %0d checked", round);
+    end
+
+    // wrapping ACQUIRE: set 20 still holds a row of epoch 0 that the L2 has since changed
+    send(words(OP_STORE_W, line_at(TAG, 5), 12, 4, 5'd3, SCOPE_WAVEFRONT));
+    advance_epoch_to(63);
+    send(words(OP_STORE_W, line_at(TAG, 5), 20, 4, 5'd3, SCOPE_WAVEFRONT));
+    wait_idle();
+    external_write(b_line, '1, rng.line_bits());
+    send(sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd4));
+    send(full_line(OP_LOAD, b_line, 5'd4, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, line_at(TAG, 9), 5'd4, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, line_at(TAG, 5), 5'd4, SCOPE_WAVEFRONT));
+    wait_idle();
+    if (model.epoch != 0 || model.epoch_wraps == 0) begin
+      fail("r1_stale_row: the epoch did not wrap");
+    end
+    end_test("r1_stale_row");
+  endtask
+
+  task automatic r2_held_store();
+    logic [40:0] present_u;
+    logic [40:0] present_w;
+    begin_test("r2_held_store");
+    present_u = line_at(REGION_A + 35'h50, 11);
+    present_w = line_at(REGION_A + 35'h51, 12);
+    load_lines('{present_u, present_w}, 5'd1);
+    u_l2.set_timing(20, 40, 1, 8);
+
+    // a load miss, then a store and two more instructions back to back
+    for (int round = 0; round < 4; round++) begin
+      logic [40:0] missing;
+      logic [40:0] target;
+      missing = line_at(REGION_A + 35'h60 + 35'(round), 11 + round);
+      target = (round == 3) ? line_at(REGION_A + 35'h70, 2) : present_u;
+      send(full_line(OP_LOAD, missing, 5'd1, SCOPE_WAVEFRONT));
+      if (round[0]) begin
+        send(full_line(OP_STORE_W, target, 5'd2, SCOPE_WAVEFRONT));
+      end else begin
+        send(words(OP_STORE_W, target, 2 * round, 6, 5'd2, SCOPE_WAVEFRONT));
+      end
+      send(words(OP_STORE_W, present_w, 0, 8, 5'd3, SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, target, 5'd4, SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, present_w, 5'd4, SCOPE_WAVEFRONT));
+      wait_idle();
+      $display("r2_held_store: round %0d checked", round);
+    end
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("r2_held_store");
+  endtask
+
+  task automatic r3_store_miss_credits();
+    begin_test("r3_store_miss_credits");
+    u_l2.set_pool(4);
+    u_l2.set_timing(10, 20, 50, 50);
+    wait_idle();
+
+    // full-line and partial store misses stream against slow credits
+    for (int k = 0; k < 12; k++) begin
+      send(full_line(OP_STORE_W, line_at(REGION_A + 35'h80 + 35'(k), 30 + k), 5'(k), 2'(k % 4)));
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(words(OP_STORE_B, line_at(REGION_A + 35'h80 + 35'(k), 30 + k), 8 * k, 5, 5'(k),
+                 SCOPE_WAVEFRONT));
+    end
+    for (int k = 0; k < 6; k++) begin
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'h80 + 35'(k), 30 + k), 5'(k), SCOPE_WAVEFRONT));
+    end
+    while (send_queue.size() > 0) begin
+      tick(200);
+      $display("r3_store_miss_credits: %0d requests checked", requests_checked);
+    end
+    wait_idle();
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("r3_store_miss_credits");
+  endtask
+
+  task automatic r5_fence_younger_store();
+    logic [40:0] present;
+    begin_test("r5_fence_younger_store");
+    present = line_at(REGION_A + 35'h90, 40);
+    load_lines('{present}, 5'd5);
+    u_l2.set_pool(2);
+    u_l2.set_timing(5, 10, 50, 50);
+    wait_idle();
+
+    // STORE, FENCE, STORE and STORE, RELEASE, STORE of one wave, misses then hits
+    for (int round = 0; round < 4; round++) begin
+      logic [3:0]  sync;
+      logic [1:0]  scope;
+      bit          hit;
+      sync = round[0] ? OP_RELEASE : OP_FENCE;
+      hit = round[1];
+      scope = round[0] ? SCOPE_AGENT : SCOPE_WAVEFRONT;
+      if (hit) begin
+        send(words(OP_STORE_W, present, 0, 4, 5'd5, SCOPE_WAVEFRONT));
+      end else begin
+        send(full_line(OP_STORE_W, line_at(REGION_A + 35'h91 + 35'(round), 41), 5'd5, SCOPE_WAVEFRONT));
+      end
+      send(full_line(OP_STORE_W, line_at(REGION_A + 35'h95, 42), 5'd6, SCOPE_WAVEFRONT));
+      send(sync_op(sync, scope, 5'd5));
+      if (hit) begin
+        send(words(OP_STORE_W, present, 8, 4, 5'd5, SCOPE_WAVEFRONT));
+      end else begin
+        send(full_line(OP_STORE_W, line_at(REGION_A + 35'h99 + 35'(round), 41), 5'd5, SCOPE_WAVEFRONT));
+      end
+      send(full_line(OP_LOAD, present, 5'd5, SCOPE_WAVEFRONT));
+      wait_idle();
+      $display("r5_fence_younger_store: %s round %0d checked", op_name(sync), round);
+    end
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("r5_fence_younger_store");
+  endtask
+
+  task automatic r6_reset_read_outstanding();
+    logic [40:0] first_line;
+    logic [40:0] other_line;
+    begin_test("r6_reset_read_outstanding");
+    first_line = line_at(REGION_A + 35'hA0, 50);
+    other_line = line_at(REGION_A + 35'hA1, 51);
+    u_l2.set_timing(300, 300, 1, 4);
+    wait_idle();
+
+    // reset while the read waits 300 cycles for its fill
+    send(full_line(OP_LOAD, first_line, 5'd7, SCOPE_WAVEFRONT));
+    while (model.requests.size() > 0) begin
+      tick(1);
+    end
+    tick(10);
+    $display("r6_reset_read_outstanding: read sent, reset at cycle %0d", cycle);
+    pulse_reset(3);
+    wait_up();
+
+    // a fill with no read outstanding, then a miss to another line
+    u_l2.inject_stray_fill(rng.line_bits());
+    u_l2.set_timing(5, 20, 1, 4);
+    send(full_line(OP_LOAD, other_line, 5'd7, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, first_line, 5'd7, SCOPE_WAVEFRONT));
+    wait_idle();
+    $display("r6_reset_read_outstanding: %0d fills discarded by the L2 at reset", u_l2.fills_discarded);
+    end_test("r6_reset_read_outstanding");
+  endtask
+
+  // Random single-line traffic with an offer in every cycle, reset in the middle.
+  task automatic reset_in_traffic(string name, int low_edges);
+    longint unsigned wait_cycles;
+    make_pools(8, 3);
+    u_l2.set_timing(1, 30, 1, 10);
+    for (int k = 0; k < 300; k++) begin
+      instruction_t instr;
+      instr = random_instruction(1'b1);
+      send(instr);
+    end
+    wait_cycles = 40 + rng.range(0, 60);
+    tick(int'(wait_cycles));
+    $display("%s: rst_n low across %0d edges at cycle %0d, %0d accepted", name, low_edges, cycle,
+             accepted);
+    pulse_reset(low_edges);
+
+    // a fill sampled at r+3, the first edge after the logic leaves reset
+    do begin
+      @(posedge clk);
+      #1ps;
+    end while (!(logic_reset_q && stage3));
+    u_l2.inject_stray_fill(rng.line_bits());
+
+    // the offer waiting since reset is taken at the edge where ready rises,
+    // and a fill comes in the cycle after
+    wait_up();
+    u_l2.inject_stray_fill(rng.line_bits());
+    if (!offered_at_up || !taken_at_up) begin
+      fail($sformatf("%s: offer %0d at the edge where ready rose, taken %0d", name, offered_at_up,
+                     taken_at_up));
+    end
+    while (send_queue.size() > 0) begin
+      tick(200);
+      $display("%s: %0d accepted, %0d beats checked after reset", name, accepted, beats_checked);
+    end
+    wait_idle();
+  endtask
+
+  task automatic r8_reset_edge();
+    begin_test("r8_reset_edge");
+    reset_in_traffic("r8_reset_edge", 5);
+    close_and_check("r8_reset_edge");
+    reset_in_traffic("r8_reset_edge, one-cycle pulse", 1);
+    close_and_check("r8_reset_edge, one-cycle pulse");
+    reset_in_traffic("r8_reset_edge, long pulse", 20);
+    end_test("r8_reset_edge");
+  endtask
+
+  task automatic r4_empty_mask();
+    logic [40:0]  present;
+    instruction_t instr;
+    begin_test("r4_empty_mask");
+    present = line_at(REGION_A + 35'hB0, 60);
+    load_lines('{present, line_at(REGION_A + 35'hB1, 61)}, 5'd8);
+
+    // empty instructions and reserved opcodes among ordinary ones, back to back
+    for (int round = 0; round < 3; round++) begin
+      send(full_line(OP_LOAD, present, 5'd8, SCOPE_WAVEFRONT));
+      instr = full_line(OP_LOAD, present, 5'd9, 2'(round));
+      instr.mask = '0;
+      send(instr);
+      instr = full_line(OP_STORE_W, present, 5'd9, SCOPE_WAVEFRONT);
+      instr.mask = '0;
+      send(instr);
+      instr = full_line(OP_STORE_B, line_at(REGION_A + 35'hB2, 62), 5'd9, SCOPE_SYSTEM);
+      instr.mask = '0;
+      send(instr);
+      instr = sync_op(OP_FENCE, SCOPE_WAVEFRONT, 5'd9);
+      instr.mask = '0;
+      send(instr);
+      send(config_ctrl(1'b1, 1'b0));
+      send(words(OP_STORE_W, present, 4 * round, 2, 5'd9, SCOPE_WAVEFRONT));
+      instr = sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd10);
+      instr.mask = '0;
+      send(instr);
+      instr = sync_op(OP_RELEASE, SCOPE_AGENT, 5'd10);
+      instr.mask = '0;
+      send(instr);
+      for (int op = 7; op < 16; op++) begin
+        if (op != 8) begin
+          instr = full_line(OP_STORE_W, present, 5'(op), 2'(op % 4));
+          instr.op = 4'(op);
+          instr.mask = rng.word();
+          send(instr);
+        end
+      end
+      send(full_line(OP_LOAD, present, 5'd8, SCOPE_WAVEFRONT));
+      wait_idle();
+      $display("r4_empty_mask: round %0d checked", round);
+    end
+    end_test("r4_empty_mask");
+  endtask
+
+  task automatic r7_write_through_switch();
+    logic [40:0] line_x;
+    begin_test("r7_write_through_switch");
+    line_x = line_at(REGION_A + 35'hC0, 7);
+
+    // bytes 0 to 3 dirty, then write-through for bytes 8 to 11, then RELEASE
+    for (int round = 0; round < 2; round++) begin
+      load_lines('{line_x}, 5'd11);
+      send(words(OP_STORE_W, line_x, 0, 1, 5'd11, SCOPE_WAVEFRONT));
+      if (round == 1) begin
+        wait_idle();
+      end
+      send(config_ctrl(1'b1, 1'b1));
+      send(words(OP_STORE_W, line_x, 2, 1, 5'd11, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_B, line_x, 5, 3, 5'd12, SCOPE_WORKGROUP));
+      send(config_ctrl(1'b0, 1'b1));
+      send(words(OP_STORE_W, line_x, 16, 1, 5'd11, SCOPE_WAVEFRONT));
+      send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd11));
+      send(full_line(OP_LOAD, line_x, 5'd11, SCOPE_WAVEFRONT));
+      wait_idle();
+      $display("r7_write_through_switch: round %0d checked", round);
+    end
+    end_test("r7_write_through_switch");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // settled cases of the specification
+
+  task automatic case_scope_store();
+    logic [40:0] line_y;
+    begin_test("case_scope_store");
+    line_y = line_at(REGION_A + 35'hD0, 17);
+    load_lines('{line_y}, 5'd13);
+
+    // hits of each scope, misses of system and agent scope, a system-scope fill
+    send(words(OP_STORE_W, line_y, 4, 1, 5'd13, SCOPE_AGENT));
+    send(words(OP_STORE_W, line_y, 5, 1, 5'd13, SCOPE_SYSTEM));
+    send(words(OP_STORE_W, line_y, 6, 1, 5'd13, SCOPE_WAVEFRONT));
+    send(words(OP_STORE_H, line_y, 7, 1, 5'd13, SCOPE_WORKGROUP));
+    send(full_line(OP_STORE_W, line_at(REGION_A + 35'hD1, 18), 5'd13, SCOPE_SYSTEM));
+    send(words(OP_STORE_B, line_at(REGION_A + 35'hD2, 18), 3, 2, 5'd13, SCOPE_AGENT));
+    send(full_line(OP_LOAD, line_at(REGION_A + 35'hD3, 19), 5'd13, SCOPE_SYSTEM));
+    send(sync_op(OP_RELEASE, SCOPE_SYSTEM, 5'd13));
+    send(full_line(OP_LOAD, line_y, 5'd13, SCOPE_WAVEFRONT));
+
+    // a hit on a line of an older epoch
+    send(sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd13));
+    send(words(OP_STORE_W, line_y, 9, 2, 5'd13, SCOPE_SYSTEM));
+    send(words(OP_STORE_W, line_y, 12, 2, 5'd13, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, line_y, 5'd14, SCOPE_SYSTEM));
+    end_test("case_scope_store");
+  endtask
+
+  task automatic case_partial_replay();
+    logic [40:0]  present;
+    instruction_t instr;
+    begin_test("case_partial_replay");
+    present = line_at(REGION_A + 35'hE0, 21);
+    load_lines('{present}, 5'd15);
+    u_l2.set_timing(10, 30, 1, 8);
+
+    // a miss squashes the partial stores behind it, which are issued again
+    for (int round = 0; round < 3; round++) begin
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'hE1 + 35'(round), 22), 5'd15, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_B, present, 3 * round, 3, 5'd16, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_H, present, 3 * round + 1, 2, 5'd16, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_W, present, 3 * round + 2, 3, 5'd17, SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, present, 5'd15, SCOPE_WAVEFRONT));
+      wait_idle();
+    end
+
+    // a full store-write buffer stops them instead
+    u_l2.set_pool(1);
+    u_l2.set_timing(10, 30, 40, 40);
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      send(full_line(OP_STORE_W, line_at(REGION_A + 35'hE8 + 35'(round), 23), 5'd18, SCOPE_WAVEFRONT));
+      send(full_line(OP_STORE_W, line_at(REGION_A + 35'hEA + 35'(round), 23), 5'd18, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_B, present, 10, 4, 5'd16, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_B, present, 10, 4, 5'd17, SCOPE_AGENT));
+      instr = words(OP_STORE_H, present, 20, 6, 5'd16, SCOPE_WAVEFRONT);
+      send(instr);
+      send(full_line(OP_LOAD, present, 5'd15, SCOPE_WAVEFRONT));
+      wait_idle();
+    end
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    wait_idle();
+
+    // write-through partial stores, each followed at once by a load
+    send(config_ctrl(1'b1, 1'b1));
+    for (int k = 0; k < 4; k++) begin
+      send(words(OP_STORE_B, present, 24 + k, 2, 5'd19, SCOPE_WAVEFRONT));
+      send(words(OP_LOAD, present, 24, 8, 5'd19, SCOPE_WAVEFRONT));
+    end
+    send(config_ctrl(1'b0, 1'b1));
+    end_test("case_partial_replay");
+  endtask
+
+  task automatic case_byte_collision();
+    logic [40:0]  line_z;
+    logic [40:0]  line_z2;
+    instruction_t instr;
+    begin_test("case_byte_collision");
+    line_z = line_at(REGION_A + 35'hF0, 25);
+    line_z2 = line_at(REGION_A + 35'hF1, 25);
+    load_lines('{line_z, line_z2}, 5'd20);
+
+    // each of eight bytes written by four lanes
+    instr = blank(OP_STORE_B, SCOPE_WAVEFRONT, 5'd20);
+    instr.mask = '1;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {line_z, 7'(i % 8)};
+      instr.data[32*i +: 32] = rng.word();
+    end
+    send(instr);
+
+    // half-words with addr[0] set, four lanes each
+    instr = blank(OP_STORE_H, SCOPE_WAVEFRONT, 5'd20);
+    instr.mask = 32'h7FFF_FFFF;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {line_z, 7'(8 + 2 * (i % 4) + (i / 16))};
+      instr.data[32*i +: 32] = rng.word();
+    end
+    send(instr);
+
+    // one word from every lane, then words and bytes over two lines
+    instr = blank(OP_STORE_W, SCOPE_WAVEFRONT, 5'd21);
+    instr.mask = '1;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {line_z, 5'd5, 2'(i)};
+      instr.data[32*i +: 32] = rng.word();
+    end
+    send(instr);
+    instr = blank(OP_STORE_B, SCOPE_WAVEFRONT, 5'd22);
+    instr.mask = 32'hFFFF_0FFF;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {i[0] ? line_z2 : line_z, 5'(8 + i % 3), 2'(i / 8)};
+      instr.data[32*i +: 32] = rng.word();
+    end
+    send(instr);
+
+    // collisions in a store miss and in a write-through
+    instr.op = OP_STORE_H;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {line_at(REGION_A + 35'hF2, 26), 5'(i % 2), 2'(i % 4)};
+    end
+    send(instr);
+    instr.op = OP_STORE_W;
+    instr.scope = SCOPE_AGENT;
+    for (int i = 0; i < LANES; i++) begin
+      instr.addr[48*i +: 48] = {line_z2, 5'(20 + i % 5), 2'(i % 4)};
+    end
+    send(instr);
+    send(full_line(OP_LOAD, line_z, 5'd20, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, line_z2, 5'd20, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, line_at(REGION_A + 35'hF2, 26), 5'd20, SCOPE_WAVEFRONT));
+    end_test("case_byte_collision");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // runs
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":                  test_workload();
+      "latency":                   test_latency();
+      "random":                    test_random(1800);
+      "reset_mid": begin
+        r8_reset_edge();
+        r6_reset_read_outstanding();
+      end
+      "hazards": begin
+        r1_stale_row();
+        r2_held_store();
+        r3_store_miss_credits();
+        r5_fence_younger_store();
+        case_partial_replay();
+      end
+      "corners": begin
+        r4_empty_mask();
+        r7_write_through_switch();
+        case_scope_store();
+        case_byte_collision();
+      end
+      "r1_stale_row":              r1_stale_row();
+      "r2_held_store":             r2_held_store();
+      "r3_store_miss_credits":     r3_store_miss_credits();
+      "r4_empty_mask":             r4_empty_mask();
+      "r5_fence_younger_store":    r5_fence_younger_store();
+      "r6_reset_read_outstanding": r6_reset_read_outstanding();
+      "r7_write_through_switch":   r7_write_through_switch();
+      "r8_reset_edge":             r8_reset_edge();
+      "case_scope_store":          case_scope_store();
+      "case_partial_replay":       case_partial_replay();
+      "case_byte_collision":       case_byte_collision();
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        stop_failed("no such test");
+      end
+    endcase
+    close_and_check(name);
+    report(name);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // run
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("max_cycles=%d", max_cycles)) begin
+    end
+    if ($test$plusargs("verbose")) begin
+      verbose = 1'b1;
+    end
+    rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    u_l2.reseed(64'(seed) * 64'd7919 + 64'd17);
+    $display("%s: seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+
+    // power-up reset
+    rst_n = 1'b0;
+    tick(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_up();
+
+    run_test(test_name);
+
+    if (errors > 0) begin
+      stop_failed("checks failed");
+    end else if (!stopped) begin
+      $display("%s: passed at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
