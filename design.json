@@ -33,11 +33,12 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "lsu_tb",
-    "files": ["tb/lsu_tb.sv"],
+    "files": ["tb/lsu_ref_model.sv", "tb/lsu_l2_model.sv", "tb/lsu_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=reset_mid", "+test=hazards", "+test=corners"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsu_ref_model.sv",
