@@ -22,6 +22,8 @@ module lsu_dirty_tracker
   input  logic [1:0]   read_way,
 
   output logic [255:0] dirty_line,
+  output logic         dirty_any,
+  output logic [7:0]   dirty_first,
   output logic [127:0] dirty_be
 );
 
@@ -30,6 +32,9 @@ module lsu_dirty_tracker
   logic [63:0] write_data [8];
   logic [63:0] write_mask [8];
   logic [63:0] read_data [8];
+  logic [15:0] group_any;
+  logic [3:0]  group_first [16];
+  logic [3:0]  group;
 
   // choose what the eight macros write
   assign write_enable = store_write || line_clear || clear_row;
@@ -74,6 +79,38 @@ module lsu_dirty_tracker
       dirty_line[{store_set, store_way}] <= 1'b1;
     end else if (mark_clean) begin
       dirty_line[clean_index] <= 1'b0;
+    end
+  end
+
+  // find the lowest dirty line in groups of sixteen
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |dirty_line[16*g +: 16];
+      group_first[g] = '0;
+      for (int i = 15; i >= 0; i--) begin
+        if (dirty_line[16*g + i]) begin
+          group_first[g] = i[3:0];
+        end
+      end
+    end
+
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = g[3:0];
+      end
+    end
+  end
+
+  // The walk reads the lowest dirty line one cycle late. The vector changes
+  // only when a walk step starts, which is two cycles before the next one.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      dirty_any <= 1'b0;
+      dirty_first <= '0;
+    end else begin
+      dirty_any <= |group_any;
+      dirty_first <= {group, group_first[group]};
     end
   end
 

@@ -34,6 +34,8 @@ module lsu_miss_unit
 
   // dirty tracker
   input  logic [255:0]  dirty_line,
+  input  logic          dirty_any,
+  input  logic [7:0]    dirty_first,
   output logic          dirty_read,
   output logic          dirty_clear,
   output logic          mark_clean,
@@ -83,8 +85,6 @@ module lsu_miss_unit
 
   logic [5:0]  held_set;
   logic        credit_ok;
-  logic [7:0]  dirty_first;
-  logic        dirty_any;
   logic        walking;
   logic        walk_start;
   logic        evict_start;
@@ -96,18 +96,6 @@ module lsu_miss_unit
   assign held_set = held_addr[5:0];
   assign credit_ok = credits != '0;
   assign busy = state != IDLE;
-
-  // find the lowest dirty line
-  always_comb begin
-    dirty_first = '0;
-    for (int i = 255; i >= 0; i--) begin
-      if (dirty_line[i]) begin
-        dirty_first = i[7:0];
-      end
-    end
-  end
-
-  assign dirty_any = |dirty_line;
 
   // start a write-back step: tag, banks and dirty bit at the same edge
   assign walking = (state == WALK) || ((state == STEP_SEND) && !held_load);

@@ -389,6 +389,8 @@ module mahimahi_lsu #(
   logic [1:0]    dirty_way;
   logic [7:0]    clean_index;
   logic [255:0]  dirty_line;
+  logic          dirty_any;
+  logic [7:0]    dirty_first;
   logic [127:0]  dirty_be;
 
   lsu_dirty_tracker u_dirty_tracker (
@@ -407,6 +409,8 @@ module mahimahi_lsu #(
     .line_way(dirty_way),
     .read_way(dirty_way),
     .dirty_line(dirty_line),
+    .dirty_any(dirty_any),
+    .dirty_first(dirty_first),
     .dirty_be(dirty_be)
   );
 
@@ -490,6 +494,8 @@ module mahimahi_lsu #(
     .bank_write(miss_bank_write),
     .bank_address(miss_bank_address),
     .dirty_line(dirty_line),
+    .dirty_any(dirty_any),
+    .dirty_first(dirty_first),
     .dirty_read(dirty_read),
     .dirty_clear(dirty_clear),
     .mark_clean(mark_clean),
