@@ -220,7 +220,7 @@ module lsu_issue
   end
 
   // copy each line that may stop at tag compare
-  assign held_capture = cmp_valid && cmp_may_hold && !squash && !held_pending && !miss_busy;
+  assign held_capture = cmp_valid && cmp_may_hold && !squash;
 
   lsu_clock_gate u_held_gate (
     .clk_in(clk),
@@ -249,13 +249,13 @@ module lsu_issue
       held_pending <= 1'b0;
       replay_pending <= 1'b0;
     end else begin
-      if (held_stop || (squash && cmp_valid && cmp_done)) begin
+      if (held_stop) begin
         held_pending <= 1'b1;
       end else if (from_held) begin
         held_pending <= 1'b0;
       end
 
-      if (squash && cmp_valid && !cmp_done) begin
+      if (squash && cmp_valid) begin
         replay_pending <= 1'b1;
       end else if (from_replay) begin
         replay_pending <= 1'b0;
