@@ -71,12 +71,15 @@ proc pin_band {edge low high names layers} {
     set target [to_dbu [expr {$low + ($index + 0.5) * $step}]]
     set best {}
     foreach position $pin_tracks($layer) {
-      if {[info exists pin_used($layer,$position)]} {
+      if {$position < [to_dbu $low] || $position >= [to_dbu $high] || [info exists pin_used($layer,$position)]} {
         continue
       }
       if {$best eq "" || abs($position - $target) < abs($best - $target)} {
         set best $position
       }
+    }
+    if {$best eq ""} {
+      error "pins: no free $layer track for $name between $low and $high um"
     }
     set pin_used($layer,$best) 1
     set along [to_um $best]

@@ -14,7 +14,7 @@ foreach inst [[block] getInsts] {
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
