@@ -4,7 +4,7 @@ source flow/settings.tcl
 
 set results_dir $::env(RESULTS_DIR)
 set sdc_file $::env(SDC_FILE)
-file mkdir $results_dir
+file mkdir $results_dir/reports
 
 proc read_platform {} {
   global tech_lef cell_lefs macro_lefs corners
@@ -33,11 +33,18 @@ proc set_layers {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Stages behind the clock tree time the ports against it
 proc load_stage {stage} {
   global results_dir
   read_platform
   read_db $results_dir/$stage.odb
+  if {[string index $stage 0] >= 4} {
+    set ::clock_tree_built 1
+  }
   read_constraints
+  if {[string index $stage 0] >= 4} {
+    set_propagated_clock [all_clocks]
+  }
   set_layers
 }
 

@@ -110,3 +110,14 @@ set bank_macro_master fakeram_256x64
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 30
+set hold_margin 5
+
+# Routing limits
+set route_adjustment 0.25
+set route_wns_limit -60
+set route_iterations 64
