@@ -1,7 +1,9 @@
 // Data banks and the bank-out stage
 module lsu_data_banks
   import lsu_pkg::*;
-(
+#(
+  parameter int DATA_BANKS = 16
+) (
   input  logic          clk,
   input  logic          rst_core,
   input  logic          scan_en,
@@ -57,6 +59,9 @@ module lsu_data_banks
   output logic [4:0]    local_wave
 );
 
+  localparam int HALVES = 16 / DATA_BANKS;
+  localparam int WIDTH = 64 * HALVES;
+
   logic         cmp_owner;
   logic         part_write;
   logic [7:0]   part_address;
@@ -73,9 +78,11 @@ module lsu_data_banks
 
   assign cmp_owner = bank_load || bank_store;
 
-  // sixteen banks, bank b holds bytes 8b to 8b+7 of every line
-  for (genvar b = 0; b < 16; b++) begin : g_bank
-    lsu_data_bank u_bank (
+  // bank b holds bytes 8b to 8b+7 of every line, or 16b to 16b+15 at 8 banks
+  for (genvar b = 0; b < DATA_BANKS; b++) begin : g_bank
+    lsu_data_bank #(
+      .HALVES(HALVES)
+    ) u_bank (
       .clk(clk),
       .rst_core(rst_core),
       .scan_en(scan_en),
@@ -85,17 +92,17 @@ module lsu_data_banks
       .cmp_write(bank_write),
       .cmp_set(cmp_set),
       .cmp_way(bank_way),
-      .cmp_wdata(line_wdata[64*b +: 64]),
-      .cmp_wbe(line_wbe[8*b +: 8]),
+      .cmp_wdata(line_wdata[WIDTH*b +: WIDTH]),
+      .cmp_wbe(line_wbe[WIDTH/8*b +: WIDTH/8]),
       .part_write(part_write),
       .part_address(part_address),
       .miss_read(miss_read),
       .miss_write(miss_write),
       .miss_address(miss_address),
-      .fill_data(fill_data[64*b +: 64]),
-      .bank_out(in_line[64*b +: 64]),
-      .store_data(store_data[64*b +: 64]),
-      .store_be(store_be[8*b +: 8])
+      .fill_data(fill_data[WIDTH*b +: WIDTH]),
+      .bank_out(in_line[WIDTH*b +: WIDTH]),
+      .store_data(store_data[WIDTH*b +: WIDTH]),
+      .store_be(store_be[WIDTH/8*b +: WIDTH/8])
     );
   end
 
@@ -103,10 +110,8 @@ module lsu_data_banks
   always_ff @(posedge clk) begin
     if (rst_core) begin
       part_write <= 1'b0;
-      local_retire <= 1'b0;
     end else begin
       part_write <= hit_partial;
-      local_retire <= hit_local;
     end
   end
 
@@ -120,19 +125,88 @@ module lsu_data_banks
   always_ff @(posedge clk) begin
     if (rst_core) begin
       slot_valid <= 1'b0;
-      in_valid <= 1'b0;
     end else begin
       slot_valid <= slot_live;
-      in_valid <= slot_valid && !held_stop;
     end
   end
 
   always_ff @(posedge clk) begin
     slot_wave <= cmp_wave;
-    in_wave <= slot_wave;
   end
 
   assign local_wave = in_wave;
+
+  // At 8 banks the second word arrives a cycle later, so the slot waits a cycle.
+  logic         beat_valid;
+  logic [4:0]   beat_wave;
+  logic         beat_clk;
+  logic [1:0]   beat_kind;
+  logic         beat_last;
+  logic [31:0]  beat_mask;
+  logic [159:0] beat_word;
+  logic         local_store;
+
+  if (DATA_BANKS == 16) begin : g_direct
+    assign beat_valid = slot_valid && !held_stop;
+    assign beat_wave = slot_wave;
+    assign beat_clk = out_clk;
+    assign beat_kind = slot_kind;
+    assign beat_last = slot_last;
+    assign beat_mask = slot_mask;
+    assign beat_word = slot_word;
+    assign local_store = hit_local;
+  end else begin : g_paired
+    logic second_valid;
+    logic second_clk;
+    logic second_local;
+
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        second_valid <= 1'b0;
+        second_local <= 1'b0;
+      end else begin
+        second_valid <= slot_valid && !held_stop;
+        second_local <= hit_local;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      beat_wave <= slot_wave;
+    end
+
+    assign beat_valid = second_valid;
+    assign local_store = second_local;
+
+    always_ff @(posedge out_clk) begin
+      beat_kind <= slot_kind;
+      beat_last <= slot_last;
+      beat_mask <= slot_mask;
+      beat_word <= slot_word;
+    end
+
+    lsu_clock_gate u_second_gate (
+      .clk_in(clk),
+      .enable(second_valid),
+      .test_enable(scan_en),
+      .clk_out(second_clk)
+    );
+
+    assign beat_clk = second_clk;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      in_valid <= 1'b0;
+      local_retire <= 1'b0;
+    end else begin
+      in_valid <= beat_valid;
+      local_retire <= local_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_wave <= beat_wave;
+  end
 
   lsu_clock_gate u_slot_gate (
     .clk_in(clk),
@@ -163,11 +237,11 @@ module lsu_data_banks
     .clk_out(out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    in_kind <= slot_kind;
-    in_last <= slot_last;
-    in_mask <= slot_mask;
-    in_word <= slot_word;
+  always_ff @(posedge beat_clk) begin
+    in_kind <= beat_kind;
+    in_last <= beat_last;
+    in_mask <= beat_mask;
+    in_word <= beat_word;
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Line issue and replay
 module lsu_issue
   import lsu_pkg::*;
-(
+#(
+  parameter int DATA_BANKS = 16
+) (
   input  logic          clk,
   input  logic          rst_core,
   input  logic          scan_en,
@@ -21,6 +23,7 @@ module lsu_issue
 
   // stops, all registered
   input  logic          squash,
+  input  logic          gap_hold,
   input  logic          held_stop,
   input  logic          miss_busy,
   input  logic          store_gate,
@@ -85,6 +88,7 @@ module lsu_issue
   logic          cmp_may_hold;
 
   logic          line_store;
+  logic          bank_turn;
   logic          can_issue;
   logic          from_held;
   logic          from_replay;
@@ -109,7 +113,7 @@ module lsu_issue
 
   // choose the source of the next issue
   assign line_store = (line_op == OP_STORE_B) || (line_op == OP_STORE_H) || (line_op == OP_STORE_W);
-  assign can_issue = !squash && !miss_busy;
+  assign can_issue = !squash && !gap_hold && !bank_turn && !miss_busy;
   assign from_held = can_issue && held_pending;
   assign from_replay = can_issue && !held_pending && replay_pending && !(store_gate && replay_store);
   assign from_line = can_issue && !held_pending && !replay_pending && line_valid && !(store_gate && line_store);
@@ -162,6 +166,19 @@ module lsu_issue
   assign xbar_lane_word = replay_pending ? replay_lane_word : line_lane_word;
   assign xbar_lane_be = replay_pending ? replay_lane_be : line_lane_be;
   assign xbar_lane_data = replay_pending ? replay_lane_data : line_lane_data;
+
+  // At 8 banks a line holds the banks for two cycles, so no line follows at once.
+  if (DATA_BANKS == 16) begin : g_direct
+    assign bank_turn = 1'b0;
+  end else begin : g_paired
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        bank_turn <= 1'b0;
+      end else begin
+        bank_turn <= issue;
+      end
+    end
+  end
 
   // keep a copy of every line taken from the coalescer
   lsu_clock_gate u_replay_gate (

@@ -1,7 +1,9 @@
 // Miss unit: victim, write-back, fill, release walk and epoch sweep
 module lsu_miss_unit
   import lsu_pkg::*;
-(
+#(
+  parameter int DATA_BANKS = 16
+) (
   input  logic          clk,
   input  logic          rst_core,
 
@@ -82,6 +84,7 @@ module lsu_miss_unit
   logic [1:0]  step_way;
   logic [34:0] step_tag;
   logic [1:0]  victim_way;
+  logic        step_words;
 
   logic [5:0]  held_set;
   logic        credit_ok;
@@ -193,8 +196,12 @@ module lsu_miss_unit
         end
 
         STEP_TAG: begin
-          step_tag <= way_tag[TAG_W*step_way +: TAG_W];
-          state <= STEP_SEND;
+          if (!step_words) begin
+            step_tag <= way_tag[TAG_W*step_way +: TAG_W];
+          end
+          if (step_words || (DATA_BANKS == 16)) begin
+            state <= STEP_SEND;
+          end
         end
 
         STEP_SEND: begin
@@ -248,6 +255,15 @@ module lsu_miss_unit
     end
   end
 
+  // At 8 banks a step waits one more cycle in STEP_TAG for the second word.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      step_words <= 1'b0;
+    end else begin
+      step_words <= (state == STEP_TAG) && !step_words && (DATA_BANKS == 8);
+    end
+  end
+
   // remember the line of each step
   always_ff @(posedge clk) begin
     if (start) begin
@@ -270,7 +286,7 @@ module lsu_miss_unit
   assign bank_address = start ? start_index : {held_set, victim_way};
 
   // dirty tracker
-  assign dirty_read = state == STEP_TAG;
+  assign dirty_read = (state == STEP_TAG) && (step_words || (DATA_BANKS == 16));
   assign dirty_clear = state == STEP_SEND;
   assign mark_clean = start;
   assign clear_row = state == CLEAR;

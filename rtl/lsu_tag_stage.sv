@@ -1,7 +1,9 @@
 // Tag read and tag compare
 module lsu_tag_stage
   import lsu_pkg::*;
-(
+#(
+  parameter int DATA_BANKS = 16
+) (
   input  logic          clk,
   input  logic          rst_core,
 
@@ -50,6 +52,7 @@ module lsu_tag_stage
 
   // registered outcome of tag compare
   output logic          squash,
+  output logic          gap_hold,
   output logic          held_stop,
   output logic          hit_partial,
   output logic          hit_local,
@@ -174,6 +177,24 @@ module lsu_tag_stage
   always_ff @(posedge clk) begin
     hit_set <= cmp_addr[5:0];
     hit_way <= bank_way;
+  end
+
+  // At 8 banks a partial store writes its second word at n+6, so issue stays
+  // closed for one more cycle after the squash.
+  if (DATA_BANKS == 16) begin : g_direct
+    assign gap_hold = 1'b0;
+  end else begin : g_paired
+    logic partial_stop;
+
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        partial_stop <= 1'b0;
+        gap_hold <= 1'b0;
+      end else begin
+        partial_stop <= partial;
+        gap_hold <= partial_stop;
+      end
+    end
   end
 
   // advance the epoch on an acquire of agent or system scope

@@ -136,6 +136,7 @@ module mahimahi_lsu #(
 
   // issue and replay
   logic          squash;
+  logic          gap_hold;
   logic          held_stop;
   logic          miss_busy;
   logic          store_gate;
@@ -170,7 +171,9 @@ module mahimahi_lsu #(
   logic [4:0]    held_wave;
   logic [40:0]   held_addr;
 
-  lsu_issue u_issue (
+  lsu_issue #(
+    .DATA_BANKS(DATA_BANKS)
+  ) u_issue (
     .clk(clk_core),
     .rst_core(rst_core),
     .scan_en(scan_en),
@@ -186,6 +189,7 @@ module mahimahi_lsu #(
     .line_lane_data(line_lane_data),
     .line_hold(line_hold),
     .squash(squash),
+    .gap_hold(gap_hold),
     .held_stop(held_stop),
     .miss_busy(miss_busy),
     .store_gate(store_gate),
@@ -275,7 +279,9 @@ module mahimahi_lsu #(
   logic [5:0]    hit_set;
   logic [1:0]    hit_way;
 
-  lsu_tag_stage u_tag_stage (
+  lsu_tag_stage #(
+    .DATA_BANKS(DATA_BANKS)
+  ) u_tag_stage (
     .clk(clk_core),
     .rst_core(rst_core),
     .tag_read(tag_read),
@@ -312,6 +318,7 @@ module mahimahi_lsu #(
     .store_live(store_live),
     .store_link(store_link),
     .squash(squash),
+    .gap_hold(gap_hold),
     .held_stop(held_stop),
     .hit_partial(hit_partial),
     .hit_local(hit_local),
@@ -336,7 +343,9 @@ module mahimahi_lsu #(
   logic          local_retire;
   logic [4:0]    local_wave;
 
-  lsu_data_banks u_data_banks (
+  lsu_data_banks #(
+    .DATA_BANKS(DATA_BANKS)
+  ) u_data_banks (
     .clk(clk_core),
     .rst_core(rst_core),
     .scan_en(scan_en),
@@ -469,7 +478,9 @@ module mahimahi_lsu #(
   logic          read_outstanding;
   logic          fill_valid;
 
-  lsu_miss_unit u_miss_unit (
+  lsu_miss_unit #(
+    .DATA_BANKS(DATA_BANKS)
+  ) u_miss_unit (
     .clk(clk_core),
     .rst_core(rst_core),
     .held_stop(held_stop),
