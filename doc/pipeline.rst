@@ -232,19 +232,40 @@ store-miss buffer, the link write data and the fill data.
 DATA_BANKS
 ----------
 
-Only DATA_BANKS = 16 is built. The top keeps the parameter, but the data banks
-do not read it yet. At 8 banks a line would take two bank cycles, so the
-issue rate, the partial-store gap, the bank-out registers and the write-back
-and fill sequences would all change.
+At DATA_BANKS = 8 each bank pairs two fakeram_256x64 in depth and holds bytes
+16b to 16b+15 of every line. Set bit 5 selects the macro, and the two 8-byte
+words of a line sit at adjacent addresses of that macro, so every access of a
+line takes two cycles. The bank repeats each access for the second word one
+cycle later from its own registers: the first word is driven from tag compare
+as at 16 banks, and the second from the registered set and way.
+
+================================ ================= =================
+Rule                             16 banks          8 banks
+================================ ================= =================
+Issue                            every cycle       every second cycle
+Bank read of a load              n+3               n+3 and n+4
+Load-hit beat                    n+8               n+9
+Partial store writes             n+5               n+5 and n+6
+Next issue after a partial store n+5               n+6
+Scoreboard decrement, local hit  n+5               n+6
+Write-back step                  2 cycles          3 cycles
+================================ ================= =================
+
+At 8 banks a partial store squashes for one cycle as at 16 banks, and a
+second flop (gap_hold in lsu_tag_stage) keeps issue closed for one more
+cycle, so the next line reads the banks after both merged words are written.
+Every other rule on this page is the same.
 
 What was run
 ------------
 
-The RTL passes Verilator lint with every warning enabled, apart from the
-unused DATA_BANKS parameter and the scan inputs, which are stitched after
-placement. Every run of the project testbench passes in the simulator and in
+The RTL passes Verilator lint with every warning enabled at both bank counts,
+apart from the scan inputs, which are stitched after placement. Every run of the project testbench passes in the simulator and in
 Verilator, with a line rate of 1.0 and a load-hit latency of 8. Synthesis at
 the slow corner gives about 93,400 cells and 20,000 registers. Its estimate of
 the layout meets the clock, with 2 ps to spare on the tightest path, which runs
-from the store crossbar's full-line flag to the bank write enables. No
+from the store crossbar's full-line flag to the bank write enables. At 8 banks the testbench can only be run with its
+parameter overridden outside design.json. Its random, reset and directed runs
+then pass, and its latency and workload runs fail only on the figures for 16
+banks (it measured a load-hit latency of 10 and a line rate of 0.50). No
 placement or routing of this RTL has been run.
