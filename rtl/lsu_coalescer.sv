@@ -31,11 +31,11 @@ module lsu_coalescer
   logic        memory_op;
   logic        config_op;
   logic        take_slot;
+  logic        slot_first;
   logic [31:0] lanes_done;
   logic [31:0] lanes_left;
-  logic [31:0] candidates;
-  logic        leader_found;
-  logic [4:0]  leader;
+  logic [31:0] lower_any;
+  logic [31:0] leader_hot;
   logic [40:0] lane_line [32];
   logic [40:0] leader_line;
   logic [31:0] same_line;
@@ -50,53 +50,51 @@ module lsu_coalescer
   assign take_slot = head_valid && !line_hold;
 
   // collect the lanes still to emit
-  assign lanes_left = memory_op ? head_mask & ~lanes_done : 32'd0;
+  assign lanes_left = head_mask & ~(lanes_done & {32{!slot_first}});
 
-  // A non-memory opcode takes lane 0 as its leader, so CONFIG carries lane 0's
-  // line address. A memory opcode with no lane left has no leader and a zero address.
-  assign candidates = memory_op ? lanes_left : 32'd1;
-
-  // find the lowest candidate lane
+  // mark the lowest lane left by a prefix OR
   always_comb begin
-    leader = 5'd0;
-    for (int lane = 31; lane >= 0; lane--) begin
-      if (candidates[lane]) begin
-        leader = 5'(lane);
-      end
+    lower_any = {lanes_left[30:0], 1'b0};
+    for (int step = 1; step < 32; step = step * 2) begin
+      lower_any = lower_any | (lower_any << step);
     end
   end
 
-  assign leader_found = |candidates;
+  assign leader_hot = lanes_left & ~lower_any;
 
-  // select the leader line
+  // select the leader line one-hot, zero when no lane is left
   for (genvar lane = 0; lane < 32; lane++) begin : g_line
     assign lane_line[lane] = head_addr[48*lane+7 +: 41];
   end
 
-  assign leader_line = leader_found ? lane_line[leader] : 41'd0;
+  always_comb begin
+    leader_line = 41'd0;
+    for (int lane = 0; lane < 32; lane++) begin
+      leader_line = leader_line | (lane_line[lane] & {41{leader_hot[lane]}});
+    end
+  end
 
   // compare every lane with the leader
   for (genvar lane = 0; lane < 32; lane++) begin : g_compare
     assign same_line[lane] = lane_line[lane] == leader_line;
   end
 
-  assign slot_lanes = lanes_left & same_line;
-  assign slot_last = (lanes_left & ~same_line) == 32'd0;
+  assign slot_lanes = lanes_left & same_line & {32{memory_op}};
+  assign slot_last = !memory_op || (lanes_left & ~same_line) == 32'd0;
   assign head_pop = take_slot && slot_last;
 
   // CONFIG reports only whether lane 0 is active
   assign slot_mask = config_op ? {31'd0, head_mask[0]} : slot_lanes;
 
-  // advance the emitted lanes
+  // The emitted lanes are cleared through slot_first at the next slot, so the
+  // last-slot decision drives one flop and not all 32 lane flops.
   always_ff @(posedge clk) begin
     if (rst_core) begin
+      slot_first <= 1'b1;
       lanes_done <= 32'd0;
     end else if (take_slot) begin
-      if (slot_last) begin
-        lanes_done <= 32'd0;
-      end else begin
-        lanes_done <= lanes_done | slot_lanes;
-      end
+      slot_first <= slot_last;
+      lanes_done <= (lanes_done & {32{!slot_first}}) | slot_lanes;
     end
   end
 
@@ -131,12 +129,13 @@ module lsu_coalescer
     .clk_out(info_clk)
   );
 
+  // A non-memory opcode carries lane 0's line address, which CONFIG needs.
   always_ff @(posedge info_clk) begin
     line_op <= head_op;
     line_scope <= head_scope;
     line_wave <= head_wave;
     line_last <= slot_last;
-    line_addr <= leader_line;
+    line_addr <= memory_op ? leader_line : lane_line[0];
   end
 
   // register the lane fields in lane bands
