@@ -99,8 +99,9 @@ module lsu_data_bank #(
       bank_out <= read_data;
     end
   end else begin : g_paired
-    // Two macros in depth: set bit 5 picks the macro, and a line's two words
-    // sit side by side in it, so the second word follows one cycle later.
+    // The two macros are paired in depth. Set bit 5 picks the macro, and a
+    // line's two words sit side by side in it, so the second word follows one
+    // cycle later.
     logic        second;
     logic        second_write;
     logic [7:0]  second_address;

@@ -103,7 +103,7 @@ module lsu_dirty_tracker
   end
 
   // The walk reads the lowest dirty line one cycle late. The vector changes
-  // only when a walk step starts, which is two cycles before the next one.
+  // only when a walk step starts, which is at least two cycles before the next one.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       dirty_any <= 1'b0;

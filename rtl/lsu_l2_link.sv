@@ -56,7 +56,7 @@ module lsu_l2_link (
     end
   end
 
-  // count credits; a request takes its credit when it is committed
+  // count credits, taking one when a request is committed
   always_ff @(posedge clk) begin
     if (rst_core) begin
       credit_in <= 1'b0;

@@ -100,14 +100,14 @@ module lsu_miss_unit
   assign credit_ok = credits != '0;
   assign busy = state != IDLE;
 
-  // start a write-back step: tag, banks and dirty bit at the same edge
+  // start a write-back step with the tag, banks and dirty bit at one edge
   assign walking = (state == WALK) || ((state == STEP_SEND) && !held_load);
   assign walk_start = walking && dirty_any && credit_ok;
   assign evict_start = (state == VICTIM_WB) && credit_ok;
   assign start = walk_start || evict_start;
   assign start_index = walk_start ? dirty_first : {held_set, victim_way};
 
-  // pick the victim: matching way, else an invalid way, else the tree
+  // pick the matching way, else an invalid way, else the tree's way
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       match[w] = way_valid[w] && (way_tag[TAG_W*w +: TAG_W] == held_addr[40:6]);
