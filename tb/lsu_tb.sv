@@ -104,6 +104,7 @@ module lsu_tb;
   int unsigned     errors = 0;
   bit              verbose = 1'b0;
   bit              stopped = 1'b0;
+  int unsigned     random_count = 4500;
 
   // driver
   instruction_t    send_queue[$];
@@ -836,10 +837,10 @@ module lsu_tb;
   //--------------------------------------------------------------------------
   // load-hit latency, empty pipeline
 
-  task automatic latency_case(string name, instruction_t instr, ref int worst);
+  // The beats of the last instruction sent must come at n+expected, n+expected+1 and on.
+  task automatic latency_case(string name, instruction_t instr, int expected, ref int worst);
     int unsigned     index;
     longint unsigned start;
-    wait_idle();
     beat_cycles.delete();
     log_beats = 1'b1;
     send(instr);
@@ -855,11 +856,12 @@ module lsu_tb;
     foreach (beat_cycles[k]) begin
       int latency;
       latency = int'(beat_cycles[k] - start);
-      if (latency != 8 + k) begin
-        fail($sformatf("latency %s: beat %0d at n+%0d, expected n+%0d", name, k, latency, 8 + k));
+      if (latency != expected + k) begin
+        fail($sformatf("latency %s: beat %0d at n+%0d, expected n+%0d", name, k, latency,
+                       expected + k));
       end
     end
-    if (int'(beat_cycles[0] - start) > worst) begin
+    if (expected == 8 && int'(beat_cycles[0] - start) > worst) begin
       worst = int'(beat_cycles[0] - start);
     end
     $display("latency: %s, %0d lines, first beat at n+%0d", name, beat_cycles.size(),
@@ -878,24 +880,32 @@ module lsu_tb;
     load_lines(lines, 5'd2);
     worst = 0;
 
-    latency_case("full line", full_line(OP_LOAD, lines[0], 5'd1, SCOPE_WAVEFRONT), worst);
+    wait_idle();
+    latency_case("full line", full_line(OP_LOAD, lines[0], 5'd1, SCOPE_WAVEFRONT), 8, worst);
     instr = full_line(OP_LOAD, lines[1], 5'd9, SCOPE_SYSTEM);
     instr.mask = 32'h0F00_F0F1;
-    latency_case("some lanes, system scope", instr, worst);
+    latency_case("some lanes, system scope", instr, 8, worst);
 
     // four lines, lanes dealt round the lines
     instr = full_line(OP_LOAD, lines[0], 5'd30, SCOPE_AGENT);
     for (int i = 0; i < LANES; i++) begin
       instr.addr[48*i +: 48] = {lines[i % 4], 5'(rng.range(0, 31)), 2'b00};
     end
-    latency_case("four lines", instr, worst);
+    latency_case("four lines", instr, 8, worst);
 
     instr = words(OP_LOAD, lines[2], 31, 1, 5'd4, SCOPE_WORKGROUP);
-    latency_case("one lane", instr, worst);
+    latency_case("one lane", instr, 8, worst);
 
-    // after a store to the same line
+    // right behind a full store, and behind a partial one with its two empty slots
+    send(full_line(OP_STORE_W, lines[3], 5'd6, SCOPE_WAVEFRONT));
+    latency_case("behind a full store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT), 8,
+                 worst);
     send(words(OP_STORE_W, lines[3], 0, 4, 5'd6, SCOPE_WAVEFRONT));
-    latency_case("after a store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT), worst);
+    latency_case("behind a partial store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT),
+                 10, worst);
+    send(words(OP_STORE_B, lines[2], 7, 2, 5'd6, SCOPE_WAVEFRONT));
+    latency_case("behind a partial store to another line",
+                 full_line(OP_LOAD, lines[1], 5'd6, SCOPE_WAVEFRONT), 10, worst);
 
     $display("FIGURE load_hit_latency %0d", worst);
     end_test("latency");
@@ -907,10 +917,12 @@ module lsu_tb;
   logic [40:0] pool_a[$];
   logic [40:0] pool_b[$];
 
+  // The first and last sets are always among the chosen ones.
   task automatic make_pools(int sets, int tags_a);
     int chosen[$];
     pool_a.delete();
     pool_b.delete();
+    chosen = '{0, SETS - 1};
     while (chosen.size() < sets) begin
       int set;
       set = rng.range(0, SETS - 1);
@@ -1311,13 +1323,78 @@ module lsu_tb;
     wait_idle();
   endtask
 
+  // Victims by pseudo-LRU in one set, with dirty ways, from the state left by reset.
+  task automatic plru_probe(string name, int set);
+    logic [40:0] lines[$];
+    send(config_ctrl(1'b0, 1'b1));
+    for (int t = 0; t < 4; t++) begin
+      lines.push_back(line_at(REGION_A + 35'h200 + 35'(t), set));
+    end
+    load_lines(lines, 5'd1);
+    send(words(OP_STORE_W, lines[0], 0, 3, 5'd1, SCOPE_WAVEFRONT));
+    send(words(OP_STORE_B, lines[2], 9, 2, 5'd1, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, lines[1], 5'd1, SCOPE_WAVEFRONT));
+    for (int t = 4; t < 9; t++) begin
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'h200 + 35'(t), set), 5'd1, SCOPE_WAVEFRONT));
+      send(words(OP_STORE_W, line_at(REGION_A + 35'h200 + 35'(t - 4), set), t, 2, 5'd1,
+                 SCOPE_WAVEFRONT));
+    end
+    wait_idle();
+    $display("%s: pseudo-LRU victims in set %0d checked", name, set);
+  endtask
+
+  // Reset while the miss unit walks dirty lines on slow credits.
+  task automatic reset_in_walk(string name, bit wrap);
+    send(config_ctrl(1'b0, 1'b1));
+    for (int k = 0; k < 24; k++) begin
+      send(words(OP_STORE_W, line_at(REGION_A + 35'h300 + 35'(k % 3), 8 + k), k, 3, 5'(k),
+                 SCOPE_WAVEFRONT));
+    end
+    load_lines('{line_at(REGION_A + 35'h300, 8)}, 5'd2);
+    for (int k = 0; k < 24; k++) begin
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'h300 + 35'(k % 3), 8 + k), 5'(k),
+                     SCOPE_WAVEFRONT));
+      send(words(OP_STORE_W, line_at(REGION_A + 35'h300 + 35'(k % 3), 8 + k), 31 - k, 1, 5'(k),
+                 SCOPE_WORKGROUP));
+    end
+    wait_idle();
+    if (wrap) begin
+      advance_epoch_to(63);
+    end
+    u_l2.set_pool(1);
+    u_l2.set_timing(5, 10, 30, 30);
+    wait_idle();
+    send(sync_op(wrap ? OP_ACQUIRE : OP_RELEASE, SCOPE_SYSTEM, 5'd9));
+    for (int k = 0; k < 8; k++) begin
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'h300, 8 + k), 5'd9, SCOPE_WAVEFRONT));
+    end
+    tick(30 * 6 + rng.range(0, 30));
+    $display("%s: reset with %0d write-backs still expected", name, model.requests.size());
+    pulse_reset(2);
+    wait_up();
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    for (int k = 0; k < 24; k++) begin
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'h300 + 35'(k % 3), 8 + k), 5'(k),
+                     SCOPE_WAVEFRONT));
+    end
+    wait_idle();
+  endtask
+
   task automatic r8_reset_edge();
     begin_test("r8_reset_edge");
     reset_in_traffic("r8_reset_edge", 5);
+    plru_probe("r8_reset_edge", 0);
     close_and_check("r8_reset_edge");
     reset_in_traffic("r8_reset_edge, one-cycle pulse", 1);
+    plru_probe("r8_reset_edge, one-cycle pulse", SETS - 1);
     close_and_check("r8_reset_edge, one-cycle pulse");
     reset_in_traffic("r8_reset_edge, long pulse", 20);
+    close_and_check("r8_reset_edge, long pulse");
+    reset_in_walk("r8_reset_edge, release walk", 1'b0);
+    close_and_check("r8_reset_edge, release walk");
+    reset_in_walk("r8_reset_edge, epoch wrap", 1'b1);
+    plru_probe("r8_reset_edge, epoch wrap", 0);
     end_test("r8_reset_edge");
   endtask
 
@@ -1533,7 +1610,7 @@ module lsu_tb;
     case (name)
       "workload":                  test_workload();
       "latency":                   test_latency();
-      "random":                    test_random(1800);
+      "random":                    test_random(random_count);
       "reset_mid": begin
         r8_reset_edge();
         r6_reset_read_outstanding();
@@ -1580,6 +1657,8 @@ module lsu_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
+    end
+    if ($value$plusargs("count=%d", random_count)) begin
     end
     if ($test$plusargs("verbose")) begin
       verbose = 1'b1;
