@@ -61,7 +61,6 @@ module lsu_issue
   output logic          held_acquire,
   output logic          held_release,
   output logic [1:0]    held_scope,
-  output logic [4:0]    held_wave,
   output logic [40:0]   held_addr
 );
 
@@ -80,6 +79,7 @@ module lsu_issue
 
   // line stopped at tag compare
   logic [3:0]    held_op;
+  logic [4:0]    held_wave;
   logic          held_last;
   logic [31:0]   held_lane_mask;
   logic [159:0]  held_lane_word;

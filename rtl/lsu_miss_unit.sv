@@ -13,7 +13,6 @@ module lsu_miss_unit
   input  logic          held_acquire,
   input  logic          held_release,
   input  logic [1:0]    held_scope,
-  input  logic [4:0]    held_wave,
   input  logic [40:0]   held_addr,
   output logic          busy,
   output logic          ready,
@@ -47,7 +46,6 @@ module lsu_miss_unit
   output logic [7:0]    clean_index,
 
   // pipeline behind tag compare
-  input  logic [31:0]   wave_busy,
   input  logic          store_busy,
 
   // link
@@ -65,7 +63,6 @@ module lsu_miss_unit
     CLEAR,
     IDLE,
     DRAIN,
-    WAIT_WAVE,
     VICTIM_READ,
     VICTIM_PICK,
     VICTIM_WB,
@@ -158,17 +155,7 @@ module lsu_miss_unit
           end else if (!store_busy) begin
             if (held_load) begin
               state <= VICTIM_READ;
-            end else if (held_acquire) begin
-              state <= WALK;
-            end else begin
-              state <= WAIT_WAVE;
-            end
-          end
-        end
-
-        WAIT_WAVE: begin
-          if (!wave_busy[held_wave]) begin
-            if (held_release && held_scope[1]) begin
+            end else if (held_acquire || (held_release && held_scope[1])) begin
               state <= WALK;
             end else begin
               state <= IDLE;
@@ -196,9 +183,6 @@ module lsu_miss_unit
         end
 
         STEP_TAG: begin
-          if (!step_words) begin
-            step_tag <= way_tag[TAG_W*step_way +: TAG_W];
-          end
           if (step_words || (DATA_BANKS == 16)) begin
             state <= STEP_SEND;
           end
@@ -261,6 +245,13 @@ module lsu_miss_unit
       step_words <= 1'b0;
     end else begin
       step_words <= (state == STEP_TAG) && !step_words && (DATA_BANKS == 8);
+    end
+  end
+
+  // take the line's tag from the row read at the start of the step
+  always_ff @(posedge clk) begin
+    if ((state == STEP_TAG) && !step_words) begin
+      step_tag <= way_tag[TAG_W*step_way +: TAG_W];
     end
   end
 

@@ -168,7 +168,6 @@ module mahimahi_lsu #(
   logic          held_acquire;
   logic          held_release;
   logic [1:0]    held_scope;
-  logic [4:0]    held_wave;
   logic [40:0]   held_addr;
 
   lsu_issue #(
@@ -221,7 +220,6 @@ module mahimahi_lsu #(
     .held_acquire(held_acquire),
     .held_release(held_release),
     .held_scope(held_scope),
-    .held_wave(held_wave),
     .held_addr(held_addr)
   );
 
@@ -488,7 +486,6 @@ module mahimahi_lsu #(
     .held_acquire(held_acquire),
     .held_release(held_release),
     .held_scope(held_scope),
-    .held_wave(held_wave),
     .held_addr(held_addr),
     .busy(miss_busy),
     .ready(link_ready),
@@ -514,7 +511,6 @@ module mahimahi_lsu #(
     .dirty_set(dirty_set),
     .dirty_way(dirty_way),
     .clean_index(clean_index),
-    .wave_busy(wave_busy),
     .store_busy(store_busy),
     .credits(credits),
     .fill_valid(fill_valid),
