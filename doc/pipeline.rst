@@ -98,11 +98,11 @@ replay copy.
 Cause              Stopping line         What follows
 ================== ===================== ==================================================
 Load miss          the load              Miss unit fetches the line, then the load replays
-FENCE or RELEASE   the instruction       Miss unit waits until its wave has no outstanding
-with writes                              write, then the instruction replays
+FENCE or RELEASE   the instruction       Miss unit drains every write ahead of it, then
+with writes                              the instruction replays
 outstanding
-RELEASE, agent or  the RELEASE           Miss unit waits for the wave, walks the dirty
-system scope                             lines, then the RELEASE replays
+RELEASE, agent or  the RELEASE           Miss unit drains every write ahead of it, walks
+system scope                             the dirty lines, then the RELEASE replays
 ACQUIRE at epoch   the ACQUIRE           Miss unit writes back every dirty line, clears
 63, agent or                             every valid bit, sets the epoch to 0, then the
 system scope                             ACQUIRE replays
@@ -179,8 +179,10 @@ unsquashed. It is decremented at n+5 for a store hit that stays in the cache
 (then in the banks and the dirty masks), and when the store-miss buffer sends
 for a store that needs the link. A store that hits and is written through is
 therefore outstanding until its link write is sent. FENCE and RELEASE read
-the counter of their wave at tag compare, and the miss unit reads it again
-while it waits.
+the counter of their wave at tag compare and stop when it is not zero. The
+miss unit does not read the counters. Its drain outlasts every local write
+ahead of the stopped line and ends only when the store-miss buffer is empty,
+so every counter is zero when the drain ends.
 
 Miss unit
 ---------
@@ -195,8 +197,8 @@ State          Action
 ============== ========================================================================
 CLEAR          After reset, writes zero into one tag row and one row of every dirty-mask
                macro per cycle, 64 cycles. Then the link comes up and the queue opens
-DRAIN          Waits as described above, then starts the sequence of the held line
-WAIT_WAVE      Waits until the held line's wave has no outstanding write
+DRAIN          Waits as described above, then starts the sequence of the held line,
+               or returns to IDLE for a FENCE or a RELEASE of narrow scope
 VICTIM_READ    Reads the tag row of the missed set
 VICTIM_PICK    Takes the way whose tag matches, else the lowest invalid way, else the
                pseudo-LRU way
@@ -260,12 +262,22 @@ What was run
 ------------
 
 The RTL passes Verilator lint with every warning enabled at both bank counts,
-apart from the scan inputs, which are stitched after placement. Every run of the project testbench passes in the simulator and in
-Verilator, with a line rate of 1.0 and a load-hit latency of 8. Synthesis at
-the slow corner gives about 93,400 cells and 20,000 registers. Its estimate of
-the layout meets the clock, with 2 ps to spare on the tightest path, which runs
-from the store crossbar's full-line flag to the bank write enables. At 8 banks the testbench can only be run with its
-parameter overridden outside design.json. Its random, reset and directed runs
-then pass, and its latency and workload runs fail only on the figures for 16
-banks (it measured a load-hit latency of 10 and a line rate of 0.50). No
+apart from the scan inputs, which are stitched after placement. Every run of
+the project testbench passes in the simulator and in Verilator, with a line
+rate of 1.0 and a load-hit latency of 8. Synthesis at the slow corner gives
+these sizes, and its estimate of the layout meets the clock at both bank
+counts.
+
+========== ======= ========= ================================================
+DATA_BANKS Cells   Registers Tightest path in the estimate
+========== ======= ========= ================================================
+16         92,537  19,986    store crossbar full-line flag to the bank write
+                             enables, 15 ps to spare
+8          94,471  20,295    input queue read pointer, 1 ps to spare
+========== ======= ========= ================================================
+
+At 8 banks the testbench can only be run with its parameter overridden outside
+design.json. Its random, reset and directed runs then pass, and its latency
+and workload runs fail only on the figures for 16 banks (it measured a
+load-hit latency of 10 for its worst case and a line rate of 0.50). No
 placement or routing of this RTL has been run.
