@@ -906,6 +906,9 @@ module lsu_tb;
     send(words(OP_STORE_B, lines[2], 7, 2, 5'd6, SCOPE_WAVEFRONT));
     latency_case("behind a partial store to another line",
                  full_line(OP_LOAD, lines[1], 5'd6, SCOPE_WAVEFRONT), 10, worst);
+    send(words(OP_STORE_H, line_at(REGION_A + 35'h7, 40), 3, 2, 5'd6, SCOPE_WAVEFRONT));
+    latency_case("behind a partial store that misses",
+                 full_line(OP_LOAD, lines[2], 5'd6, SCOPE_WAVEFRONT), 10, worst);
 
     $display("FIGURE load_hit_latency %0d", worst);
     end_test("latency");
@@ -1542,6 +1545,48 @@ module lsu_tb;
     end_test("case_partial_replay");
   endtask
 
+  // A store and, right behind it, a load miss that evicts or refetches the stored line.
+  task automatic case_store_then_evict();
+    logic [40:0] lines[$];
+    begin_test("case_store_then_evict");
+    send(config_ctrl(1'b0, 1'b1));
+    for (int round = 0; round < 4; round++) begin
+      logic [40:0] fresh;
+      logic [40:0] victim;
+      lines.delete();
+      for (int t = 0; t < 4; t++) begin
+        lines.push_back(line_at(REGION_A + 35'h400 + 35'(8 * round + t), 44 + round));
+      end
+      load_lines(lines, 5'd24);
+      fresh = line_at(REGION_A + 35'h404 + 35'(8 * round), 44 + round);
+
+      // stale line: the load misses on the way the store has just dirtied
+      send(sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd24));
+      if (round[0]) begin
+        send(full_line(OP_STORE_W, lines[1], 5'd24, SCOPE_WAVEFRONT));
+      end else begin
+        send(words(OP_STORE_B, lines[1], 3, 5, 5'd24, SCOPE_WAVEFRONT));
+      end
+      send(full_line(OP_LOAD, lines[1], 5'd25, SCOPE_WAVEFRONT));
+      wait_idle();
+
+      // full set: the pseudo-LRU victim is the line stored one slot before
+      load_lines('{lines[0], lines[2], lines[3]}, 5'd24);
+      victim = line_at(model.tag[44 + round][model.choose_victim(44 + round, fresh[40:6])],
+                       44 + round);
+      if (round[1]) begin
+        send(full_line(OP_STORE_W, victim, 5'd24, SCOPE_WORKGROUP));
+      end else begin
+        send(words(OP_STORE_H, victim, 6, 7, 5'd24, SCOPE_WORKGROUP));
+      end
+      send(full_line(OP_LOAD, fresh, 5'd25, SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, victim, 5'd25, SCOPE_WAVEFRONT));
+      wait_idle();
+      $display("case_store_then_evict: round %0d checked", round);
+    end
+    end_test("case_store_then_evict");
+  endtask
+
   task automatic case_byte_collision();
     logic [40:0]  line_z;
     logic [40:0]  line_z2;
@@ -1621,6 +1666,7 @@ module lsu_tb;
         r3_store_miss_credits();
         r5_fence_younger_store();
         case_partial_replay();
+        case_store_then_evict();
       end
       "corners": begin
         r4_empty_mask();
@@ -1639,6 +1685,7 @@ module lsu_tb;
       "case_scope_store":          case_scope_store();
       "case_partial_replay":       case_partial_replay();
       "case_byte_collision":       case_byte_collision();
+      "case_store_then_evict":     case_store_then_evict();
       default: begin
         fail($sformatf("unknown test %s", name));
         stop_failed("no such test");
