@@ -97,6 +97,7 @@ module lsu_tb;
   // run state
   lsu_ref_model    model = new();
   lsu_random       rng = new(64'd1);
+  lsu_random       junk_rng = new(64'd99);
   string           test_name = "workload";
   int unsigned     seed = 1;
   longint unsigned cycle = 0;
@@ -581,7 +582,8 @@ module lsu_tb;
     end
   end
 
-  // inputs change at the falling edge, away from every sampling edge
+  // Inputs change at the falling edge, away from every sampling edge. The
+  // request fields carry junk while no instruction is offered.
   always @(negedge clk) begin
     sh_req_valid = valid_next;
     if (valid_next) begin
@@ -591,6 +593,13 @@ module lsu_tb;
       sh_req_mask = offer_next.mask;
       sh_req_addr = offer_next.addr;
       sh_req_data = offer_next.data;
+    end else if (armed) begin
+      sh_req_op = junk_rng.word()[3:0];
+      sh_req_scope = junk_rng.word()[1:0];
+      sh_req_wave = junk_rng.word()[4:0];
+      sh_req_mask = junk_rng.word();
+      sh_req_addr[47:0] = {junk_rng.word(), junk_rng.word()[15:0]};
+      sh_req_data[31:0] = junk_rng.word();
     end
   end
 
@@ -1587,6 +1596,33 @@ module lsu_tb;
     end_test("case_store_then_evict");
   endtask
 
+  // the worked example of the interface, lane 6 inactive
+  task automatic case_coalescer_example();
+    instruction_t instr;
+    logic [47:0]  addresses[7];
+    begin_test("case_coalescer_example");
+    addresses = '{48'h1000, 48'h2004, 48'h1008, 48'h2000, 48'h3000, 48'h107C, 48'h1000};
+    instr = blank(OP_LOAD, SCOPE_WAVEFRONT, 5'd26);
+    instr.mask = 32'h0000_003F;
+    foreach (addresses[i]) begin
+      instr.addr[48*i +: 48] = addresses[i];
+    end
+    send(instr);
+    wait_idle();
+    if (model.lines.size() != 3 || model.lines[0].mask != 32'h25 || model.lines[1].mask != 32'h0A ||
+        model.lines[2].mask != 32'h10 || model.lines[0].line_addr != 41'h20 ||
+        model.lines[1].line_addr != 41'h40 || model.lines[2].line_addr != 41'h60) begin
+      fail("case_coalescer_example: the model does not give the three lines of the interface");
+    end
+    instr.op = OP_STORE_W;
+    instr.data = rng.line_bits();
+    send(instr);
+    instr.op = OP_LOAD;
+    instr.mask = 32'h0000_007F;
+    send(instr);
+    end_test("case_coalescer_example");
+  endtask
+
   task automatic case_byte_collision();
     logic [40:0]  line_z;
     logic [40:0]  line_z2;
@@ -1673,6 +1709,7 @@ module lsu_tb;
         r7_write_through_switch();
         case_scope_store();
         case_byte_collision();
+        case_coalescer_example();
       end
       "r1_stale_row":              r1_stale_row();
       "r2_held_store":             r2_held_store();
@@ -1686,6 +1723,7 @@ module lsu_tb;
       "case_partial_replay":       case_partial_replay();
       "case_byte_collision":       case_byte_collision();
       "case_store_then_evict":     case_store_then_evict();
+      "case_coalescer_example":    case_coalescer_example();
       default: begin
         fail($sformatf("unknown test %s", name));
         stop_failed("no such test");
