@@ -38,7 +38,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=reset_mid", "+test=hazards", "+test=corners"]
+                 "+test=random +seed=3", "+test=reset_mid", "+test=hazards", "+test=corners"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsu_ref_model.sv",
