@@ -391,7 +391,7 @@ module lsu_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // reset edges, as the interface gives them from the synchronizer
+  // reset edges from the synchronizer
 
   task automatic track_reset();
     bit ports_reset_now;
@@ -1596,7 +1596,7 @@ module lsu_tb;
     end_test("case_store_then_evict");
   endtask
 
-  // the worked example of the interface, lane 6 inactive
+  // worked coalescing example, lane 6 inactive
   task automatic case_coalescer_example();
     instruction_t instr;
     logic [47:0]  addresses[7];
@@ -1612,7 +1612,7 @@ module lsu_tb;
     if (model.lines.size() != 3 || model.lines[0].mask != 32'h25 || model.lines[1].mask != 32'h0A ||
         model.lines[2].mask != 32'h10 || model.lines[0].line_addr != 41'h20 ||
         model.lines[1].line_addr != 41'h40 || model.lines[2].line_addr != 41'h60) begin
-      fail("case_coalescer_example: the model does not give the three lines of the interface");
+      fail("case_coalescer_example: the model does not give the three expected lines");
     end
     instr.op = OP_STORE_W;
     instr.data = rng.line_bits();
