@@ -1,23 +1,35 @@
 #!/usr/bin/env bash
-# Equivalence of a netlist against the RTL
+# Equivalence of the newest netlist against the RTL
 set -euo pipefail
 
-netlist=${1:-build/lsu/1_synth.v}
-stages=${2:-build/lsu/synth/stages}
+netlist=${1:-}
+synth=build/lsu/1_synth.v
+stages=build/lsu/synth/stages
 data_banks=${DATA_BANKS:-16}
 threads=${EQUIV_THREADS:-8}
 wall=${EQUIV_WALL_S:-3600}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 lib_dir=$flow_home/platforms/asap7/lib/NLDM
 
-echo "equiv: netlist $netlist"
-[ -f "$netlist" ] || { echo "equiv: FAIL, no netlist at $netlist"; exit 1; }
+[ -f "$synth" ] || { echo "equiv: FAIL, no synthesized netlist at $synth"; exit 1; }
 
 # Work in the resolved folder, with every input one folder below it
 mkdir -p build/equiv
 work=$(readlink -f build/equiv)
-rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/equiv.log"
+rm -rf "$work/in" "$work"/*.yaml "$work"/*.log "$work"/*.json
 mkdir -p "$work/in"
+
+# Take the newest layout database when no netlist is named
+if [ -z "$netlist" ]; then
+  layout=$(ls -t build/lsu/{3_place,4_cts,5_route,6_final}.odb 2>/dev/null | head -n 1 || true)
+  if [ -n "$layout" ]; then
+    echo "equiv: writing the netlist of $layout"
+    printf 'read_db %s\nwrite_verilog %s\n' "$(readlink -f "$layout")" "$work/in/layout_raw.v" > "$work/write_netlist.tcl"
+    "${PNR:-laypnr}" -no_splash -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+      || { tail -20 "$work/write_netlist.log"; echo "equiv: FAIL, no netlist from $layout"; exit 1; }
+    netlist=$work/in/layout_raw.v
+  fi
+fi
 
 # Collect the libraries, LVT first as in synthesis
 libs=()
@@ -32,7 +44,11 @@ for macro in fakeram7_64x256 fakeram_256x64 fakeregfile_64x64; do
   libs+=("$lib_dir/$macro.lib")
 done
 lib_args=()
-for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+lib_list=""
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+  lib_list+="${lib_list:+, }'$lib'"
+done
 
 # Write the reference from the RTL in design.json, without the scan outputs
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -42,8 +58,9 @@ echo "equiv: reference from ${#rtl[@]} RTL files, DATA_BANKS=$data_banks"
   -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; echo "equiv: FAIL, no reference"; exit 1; }
 
-# Copy the netlist with scan_out made an inner wire, since stitched chains drive it
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+# Copy a netlist with scan_out made an inner wire, since stitched chains drive it
+strip_scan_out() {
+  python3 - "$1" "$2" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 head, sep, body = text.partition(");")
@@ -52,47 +69,65 @@ head = re.sub(r"\bscan_out\s*,\s*", "", head)
 body = re.sub(r"\boutput(\s+(?:wire\s+)?\[15:0\]\s+scan_out\s*;)", r"wire\1", body, count=1)
 open(sys.argv[2], "w").write(head + sep + body)
 EOF
+}
+strip_scan_out "$synth" "$work/in/synth.v"
 
-# Take the synthesis stages as hints
-hints=""
-if [ -d "$stages" ]; then
-  cp -r "$stages" "$work/in/stages"
-  hints="hints: ['in/stages']"
-  echo "equiv: hints from $stages"
+# Run one job in the work folder; only exit 0 is a pass
+run_job() {
+  local name=$1
+  local status=0
+  echo "equiv: proving $name"
+  (cd "$work" && "${EQUIV:-eqcheck}" --config "$name.yaml") > "$work/$name.log" 2>&1 || status=$?
+  grep -E "Verdict|diagnosis" "$work/$name.log" | cut -c1-400 | tail -8
+  return "$status"
+}
+
+# Prove the synthesized netlist against the RTL, with the synthesis stages as hints
+cp -r "$stages" "$work/in/stages"
+cat > "$work/rtl_to_synth.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
+verilog_design1_top: 'mahimahi_lsu'
+verilog_design2_top: 'mahimahi_lsu'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+report_json: 'rtl_to_synth.json'
+threads: $threads
+budget_wall_s: $wall
+EOF
+failed=0
+run_job rtl_to_synth || failed=1
+
+# Prove the layout netlist against the synthesized one, register by register
+if [ -n "$netlist" ]; then
+  echo "equiv: layout netlist $netlist"
+  strip_scan_out "$netlist" "$work/in/layout.v"
+  cat > "$work/synth_to_layout.yaml" <<EOF
+input_paths: ['in/synth.v', 'in/layout.v']
+verilog_design1_top: 'mahimahi_lsu'
+verilog_design2_top: 'mahimahi_lsu'
+liberty_files: [$lib_list]
+registers: paired
+clock: ['clk', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+report_json: 'synth_to_layout.json'
+threads: $threads
+budget_wall_s: $wall
+EOF
+  run_job synth_to_layout || failed=1
 fi
 
-# Write the job: scan held off, both clocks listed
-{
-  echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'mahimahi_lsu'"
-  echo "verilog_design2_top: 'mahimahi_lsu'"
-  printf "liberty_files: ["
-  sep=""
-  for lib in "${libs[@]}"; do printf "%s'%s'" "$sep" "$lib"; sep=", "; done
-  echo "]"
-  echo "mode: replace"
-  echo "golden_x: free"
-  echo "coarse_cells: true"
-  echo "clock: ['clk', 'scan_clk']"
-  echo "control_rule: off"
-  echo "constants: {scan_en: 0, test_mode: 0}"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'equiv.log'"
-  echo "threads: $threads"
-  echo "budget_wall_s: $wall"
-  [ -z "$hints" ] || echo "$hints"
-} > "$work/job.yaml"
-
-# Run the proof; only exit 0 is a pass
-echo "equiv: proving in $work"
-status=0
-(cd "$work" && "${EQUIV:-eqcheck}" --config job.yaml) > "$work/run.log" 2>&1 || status=$?
-tail -15 "$work/run.log"
-if [ "$status" -eq 0 ]; then
+if [ "$failed" -eq 0 ]; then
   echo "equiv: PASS"
 else
-  echo "equiv: FAIL (exit $status)"
+  echo "equiv: FAIL"
 fi
-exit "$status"
+exit "$failed"

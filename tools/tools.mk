@@ -13,7 +13,9 @@ DATA_BANKS ?= 16
 SYNTH_THREADS ?= 8
 RUN_SYNTH = $(SYNTH) tools/synth.tcl build/lsu $(DATA_BANKS) $(SYNTH_THREADS)
 
-# Equivalence of the newest netlist against the RTL, for the target equiv
-EQUIV_NETLIST ?= build/lsu/1_synth.v
+# Equivalence for the target equiv: the RTL against the synthesized netlist, and
+# that against the newest layout database or EQUIV_NETLIST if it is given
+EQUIV_NETLIST ?=
 EQUIV_THREADS ?= 8
-RUN_EQUIV = SYNTH=$(SYNTH) EQUIV=$(EQUIV) DATA_BANKS=$(DATA_BANKS) EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh $(EQUIV_NETLIST)
+RUN_EQUIV = SYNTH=$(SYNTH) EQUIV=$(EQUIV) PNR=$(PNR) DATA_BANKS=$(DATA_BANKS) EQUIV_THREADS=$(EQUIV_THREADS) \
+  bash tools/equiv.sh $(EQUIV_NETLIST)
