@@ -87,8 +87,7 @@ proc snap_pins_to_track {inst direction} {
 }
 
 proc put_macro {inst x y orientation direction} {
-  global core_lx site_width
-  set x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
+  set x [expr {round($x * 1000) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   snap_pins_to_track $inst $direction
   $inst setPlacementStatus FIRM
@@ -103,7 +102,7 @@ set bank_width [to_um [$bank_master getWidth]]
 set bank_height [to_um [$bank_master getHeight]]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set row_width [expr {4 * $pair_width + $bank_middle_gap}]
-set row_x [expr {$core_lx + ($core_width - $row_width) / 2}]
+set row_x [expr {$core_lx + round(($core_width - $row_width) / 2 / $site_width) * $site_width}]
 foreach bank $banks slot [lsearch -all [lrepeat [llength $banks] x] x] {
   set half [expr {$slot / 8}]
   set pair [expr {($slot % 8) / 2}]
