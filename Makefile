@@ -51,7 +51,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 # Placement, scan chains, spares and repair
 $(RESULTS_DIR)/place.hash: FORCE $(RESULTS_DIR)/2_floorplan.odb
-	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/floorplan.hash)" flow/3_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/floorplan.hash)" flow/3_place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/spares.tcl $(FLOW_COMMON)
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.hash
 	$(call run_stage,3_place)
@@ -60,7 +60,7 @@ place: $(RESULTS_DIR)/3_place.odb
 
 # Clock tree
 $(RESULTS_DIR)/cts.hash: FORCE $(RESULTS_DIR)/3_place.odb
-	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/place.hash)" flow/4_cts.tcl $(FLOW_COMMON)
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/place.hash)" flow/4_cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.hash
 	$(call run_stage,4_cts)

@@ -116,6 +116,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew 30
 set hold_margin 5
+set hold_buffer_percent 40
 
 # Routing limits
 set route_adjustment 0.25
