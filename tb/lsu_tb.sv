@@ -1268,9 +1268,48 @@ module lsu_tb;
     end_test("r5_fence_younger_store");
   endtask
 
+  // Use up every credit, then offer a fill in every cycle while a load miss
+  // waits for its credit. The last fill is sampled with the credit, or with the
+  // read request itself; neither may be taken for the read.
+  task automatic fill_storm(string name, bit up_to_read);
+    for (int round = 0; round < 3; round++) begin
+      int unsigned reads_before;
+      int unsigned credits_before;
+      int          storm;
+      u_l2.set_pool(0);
+      for (int k = 0; k < 8; k++) begin
+        send(full_line(OP_STORE_W, line_at(REGION_A + 35'hA8 + 35'(k), 52 + round), 5'd7,
+                       SCOPE_WAVEFRONT));
+      end
+      while (model.requests.size() > 0 || send_queue.size() > 0) begin
+        tick(1);
+      end
+      send(full_line(OP_LOAD, line_at(REGION_A + 35'hA4 + 35'(round), 53), 5'd7, SCOPE_WAVEFRONT));
+      reads_before = u_l2.reads;
+      credits_before = u_l2.credits_sent;
+      storm = 0;
+      while (u_l2.reads == reads_before) begin
+        @(posedge clk);
+        #1ps;
+        if (u_l2.reads == reads_before && (up_to_read || u_l2.credits_sent == credits_before)) begin
+          u_l2.inject_stray_fill(rng.line_bits());
+          storm++;
+        end
+        if (storm == 20 + 7 * round) begin
+          u_l2.set_pool(1);
+        end
+      end
+      u_l2.set_pool(8);
+      wait_idle();
+      $display("%s: %0d fills offered while the read waited for its credit, round %0d", name, storm,
+               round);
+    end
+  endtask
+
   task automatic r6_reset_read_outstanding();
     logic [40:0] first_line;
     logic [40:0] other_line;
+    int unsigned reads_before;
     begin_test("r6_reset_read_outstanding");
     first_line = line_at(REGION_A + 35'hA0, 50);
     other_line = line_at(REGION_A + 35'hA1, 51);
@@ -1278,8 +1317,9 @@ module lsu_tb;
     wait_idle();
 
     // reset while the read waits 300 cycles for its fill
+    reads_before = u_l2.reads;
     send(full_line(OP_LOAD, first_line, 5'd7, SCOPE_WAVEFRONT));
-    while (model.requests.size() > 0) begin
+    while (u_l2.reads == reads_before) begin
       tick(1);
     end
     tick(10);
@@ -1294,7 +1334,14 @@ module lsu_tb;
     send(full_line(OP_LOAD, first_line, 5'd7, SCOPE_WAVEFRONT));
     wait_idle();
     $display("r6_reset_read_outstanding: %0d fills discarded by the L2 at reset", u_l2.fills_discarded);
+    fill_storm("r6_reset_read_outstanding", 1'b0);
     end_test("r6_reset_read_outstanding");
+  endtask
+
+  task automatic case_fill_with_read();
+    begin_test("case_fill_with_read");
+    fill_storm("case_fill_with_read", 1'b1);
+    end_test("case_fill_with_read");
   endtask
 
   // Random single-line traffic with an offer in every cycle, reset in the middle.
@@ -1724,6 +1771,7 @@ module lsu_tb;
       "case_byte_collision":       case_byte_collision();
       "case_store_then_evict":     case_store_then_evict();
       "case_coalescer_example":    case_coalescer_example();
+      "case_fill_with_read":       case_fill_with_read();
       default: begin
         fail($sformatf("unknown test %s", name));
         stop_failed("no such test");
