@@ -38,7 +38,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=random +seed=3", "+test=reset_mid", "+test=hazards", "+test=corners"]
+                 "+test=random +seed=3", "+test=reset_mid", "+test=hazards", "+test=corners",
+                 "+test=case_fill_with_read"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsu_ref_model.sv",
