@@ -42,15 +42,17 @@ module lsu_dirty_tracker
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      write_data[k] = '0;
-      write_mask[k] = '0;
-      if (clear_row) begin
-        write_mask[k] = '1;
-      end else if (line_clear) begin
-        write_mask[k][16*line_way +: 16] = '1;
-      end else begin
-        write_data[k][16*store_way +: 16] = '1;
-        write_mask[k][16*store_way +: 16] = store_be[16*k +: 16];
+      for (int w = 0; w < WAYS; w++) begin
+        if (clear_row) begin
+          write_data[k][16*w +: 16] = '0;
+          write_mask[k][16*w +: 16] = '1;
+        end else if (line_clear) begin
+          write_data[k][16*w +: 16] = '0;
+          write_mask[k][16*w +: 16] = {16{line_way == w[1:0]}};
+        end else begin
+          write_data[k][16*w +: 16] = '1;
+          write_mask[k][16*w +: 16] = store_be[16*k +: 16] & {16{store_way == w[1:0]}};
+        end
       end
     end
   end
@@ -68,17 +70,26 @@ module lsu_dirty_tracker
       .read_data(read_data[k])
     );
 
-    assign dirty_be[16*k +: 16] = read_data[k][16*read_way +: 16];
+    always_comb begin
+      case (read_way)
+        2'd0: dirty_be[16*k +: 16] = read_data[k][15:0];
+        2'd1: dirty_be[16*k +: 16] = read_data[k][31:16];
+        2'd2: dirty_be[16*k +: 16] = read_data[k][47:32];
+        default: dirty_be[16*k +: 16] = read_data[k][63:48];
+      endcase
+    end
   end
 
   // one bit a line, index {set, way}
   always_ff @(posedge clk) begin
-    if (rst_core) begin
-      dirty_line <= '0;
-    end else if (store_write) begin
-      dirty_line[{store_set, store_way}] <= 1'b1;
-    end else if (mark_clean) begin
-      dirty_line[clean_index] <= 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      if (rst_core) begin
+        dirty_line[i] <= 1'b0;
+      end else if (store_write && ({store_set, store_way} == i[7:0])) begin
+        dirty_line[i] <= 1'b1;
+      end else if (mark_clean && (clean_index == i[7:0])) begin
+        dirty_line[i] <= 1'b0;
+      end
     end
   end
 

@@ -69,6 +69,7 @@ module lsu_tag_stage
   logic         macro_write;
   logic [5:0]   macro_set;
   logic [255:0] macro_wdata;
+  logic [63:0]  fill_entry;
 
   logic [5:0]   way_epoch [4];
   logic [3:0]   match;
@@ -97,14 +98,22 @@ module lsu_tag_stage
 
   // merge the filled way into the row read in the previous cycle
   always_comb begin
-    macro_wdata = '0;
-    if (fill_write) begin
-      macro_wdata = tag_row;
-      macro_wdata[64*fill_way +: 64] = '0;
-      macro_wdata[64*fill_way +: TAG_W] = fill_tag;
-      macro_wdata[64*fill_way + VALID_BIT] = 1'b1;
-      macro_wdata[64*fill_way + SYS_BIT] = fill_sys;
-      macro_wdata[64*fill_way + EPOCH_LSB +: EPOCH_W] = epoch;
+    fill_entry = '0;
+    fill_entry[TAG_W-1:0] = fill_tag;
+    fill_entry[VALID_BIT] = 1'b1;
+    fill_entry[SYS_BIT] = fill_sys;
+    fill_entry[EPOCH_LSB +: EPOCH_W] = epoch;
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (!fill_write) begin
+        macro_wdata[64*w +: 64] = '0;
+      end else if (fill_way == w[1:0]) begin
+        macro_wdata[64*w +: 64] = fill_entry;
+      end else begin
+        macro_wdata[64*w +: 64] = tag_row[64*w +: 64];
+      end
     end
   end
 
@@ -208,16 +217,16 @@ module lsu_tag_stage
 
   // point the tree away from each way that a load hits
   always_ff @(posedge clk) begin
-    if (rst_core) begin
-      for (int s = 0; s < SETS; s++) begin
+    for (int s = 0; s < SETS; s++) begin
+      if (rst_core) begin
         lru[s] <= '0;
-      end
-    end else if (lru_update) begin
-      lru[hit_set][0] <= !hit_way[1];
-      if (hit_way[1]) begin
-        lru[hit_set][2] <= !hit_way[0];
-      end else begin
-        lru[hit_set][1] <= !hit_way[0];
+      end else if (lru_update && (hit_set == s[5:0])) begin
+        lru[s][0] <= !hit_way[1];
+        if (hit_way[1]) begin
+          lru[s][2] <= !hit_way[0];
+        end else begin
+          lru[s][1] <= !hit_way[0];
+        end
       end
     end
   end
