@@ -209,15 +209,18 @@ module lsu_miss_unit
 
         FILL_REQ: begin
           if (credit_ok) begin
-            read_outstanding <= 1'b1;
             state <= FILL_WAIT;
           end
         end
 
+        // A fill sampled at the edge where the L2 samples the read cannot
+        // answer it, so the read counts as outstanding one edge after it is sent.
         FILL_WAIT: begin
           if (fill_valid) begin
             read_outstanding <= 1'b0;
             state <= FILL_TAG;
+          end else begin
+            read_outstanding <= 1'b1;
           end
         end
 
