@@ -96,7 +96,8 @@ module lsu_tag_stage
   assign macro_write = fill_write || clear_write;
   assign macro_set = (fill_read || fill_write || clear_write) ? fill_set : tag_set;
 
-  // merge the filled way into the row read in the previous cycle
+  // Merge the filled way into the row read in the previous cycle. Each way is
+  // a fixed slice, because one RTL reader lost a variable part-select here.
   always_comb begin
     fill_entry = '0;
     fill_entry[TAG_W-1:0] = fill_tag;
