@@ -220,6 +220,8 @@ previous send, one line every two cycles while credits last. The lowest dirty
 line is found by a two-level tree and registered, one cycle behind the
 vector.
 
+The read counts as outstanding from the edge after it is sent, which is the
+edge at which the L2 samples it, so a fill sampled at that edge is dropped.
 The fill does not update the pseudo-LRU state itself. The replayed load hits
 the filled way, and that hit sets the same bits.
 
