@@ -6,8 +6,9 @@ module lsu_data_bank #(
   input  logic                   rst_core,
   input  logic                   scan_en,
 
-  // tag compare
-  input  logic                   cmp_owner,
+  // tag read and tag compare
+  input  logic                   issue_line,
+  input  logic                   issue_store_line,
   input  logic                   cmp_store,
   input  logic                   cmp_enable,
   input  logic                   cmp_write,
@@ -31,6 +32,8 @@ module lsu_data_bank #(
   output logic [8*HALVES-1:0]    store_be
 );
 
+  logic                 cmp_owner;
+  logic                 cmp_select;
   logic                 chip_enable;
   logic                 write_enable;
   logic [7:0]           address;
@@ -41,6 +44,19 @@ module lsu_data_bank #(
   always_comb begin
     for (int b = 0; b < 8 * HALVES; b++) begin
       merged[8*b +: 8] = store_be[b] ? store_data[8*b +: 8] : bank_out[8*b +: 8];
+    end
+  end
+
+  // Each bank keeps its own copy of the mux selects for the line in tag compare,
+  // so they come straight from a flop. A squashed line keeps them, which is
+  // harmless because no partial-store write or miss-unit access meets it.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      cmp_owner <= 1'b0;
+      cmp_select <= 1'b0;
+    end else begin
+      cmp_owner <= issue_line;
+      cmp_select <= issue_store_line;
     end
   end
 
@@ -68,7 +84,7 @@ module lsu_data_bank #(
     logic        read_done;
     logic        out_clk;
 
-    assign write_data = cmp_store ? cmp_wdata : (part_write ? merged : fill_data);
+    assign write_data = cmp_select ? cmp_wdata : (part_write ? merged : fill_data);
 
     lsu_sram_data u_macro (
       .clk(clk),
@@ -149,7 +165,7 @@ module lsu_data_bank #(
           default: access_data = fill_data[127:64];
         endcase
       end else begin
-        access_data = cmp_store ? cmp_wdata[63:0] : (part_write ? merged[63:0] : fill_data[63:0]);
+        access_data = cmp_select ? cmp_wdata[63:0] : (part_write ? merged[63:0] : fill_data[63:0]);
       end
     end
 

@@ -21,8 +21,11 @@ module lsu_data_banks
   input  logic [31:0]   cmp_lane_mask,
   input  logic [159:0]  cmp_lane_word,
 
+  // lines entering tag read
+  input  logic          issue_line,
+  input  logic          issue_store_line,
+
   // bank drive at tag compare
-  input  logic          bank_load,
   input  logic          bank_store,
   input  logic          bank_enable,
   input  logic          bank_write,
@@ -62,7 +65,6 @@ module lsu_data_banks
   localparam int HALVES = 16 / DATA_BANKS;
   localparam int WIDTH = 64 * HALVES;
 
-  logic         cmp_owner;
   logic         part_write;
   logic [7:0]   part_address;
 
@@ -76,8 +78,6 @@ module lsu_data_banks
   logic         slot_clk;
   logic         out_clk;
 
-  assign cmp_owner = bank_load || bank_store;
-
   // bank b holds bytes 8b to 8b+7 of every line, or 16b to 16b+15 at 8 banks
   for (genvar b = 0; b < DATA_BANKS; b++) begin : g_bank
     lsu_data_bank #(
@@ -86,7 +86,8 @@ module lsu_data_banks
       .clk(clk),
       .rst_core(rst_core),
       .scan_en(scan_en),
-      .cmp_owner(cmp_owner),
+      .issue_line(issue_line),
+      .issue_store_line(issue_store_line),
       .cmp_store(bank_store),
       .cmp_enable(bank_enable),
       .cmp_write(bank_write),

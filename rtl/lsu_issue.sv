@@ -31,6 +31,7 @@ module lsu_issue
   // entry to tag read
   output logic          issue,
   output logic          issue_store,
+  output logic          issue_store_line,
   output logic          tag_read,
   output logic [5:0]    tag_set,
   output logic [31:0]   xbar_lane_mask,
@@ -159,6 +160,7 @@ module lsu_issue
   // read the tag row only for lines with lanes
   assign issue_store = issue && next_store;
   assign tag_read = issue && (next_load || next_store) && next_nonzero;
+  assign issue_store_line = issue && next_store && next_nonzero;
   assign tag_set = next_addr[5:0];
 
   // feed the store crossbar from the replay copy while it is re-issued

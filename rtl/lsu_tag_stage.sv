@@ -40,7 +40,6 @@ module lsu_tag_stage
   output logic [1:0]    lru_way,
 
   // bank drive at tag compare
-  output logic          bank_load,
   output logic          bank_store,
   output logic          bank_enable,
   output logic          bank_write,
@@ -77,6 +76,7 @@ module lsu_tag_stage
   logic         load_hit;
   logic         store_hit;
   logic         active;
+  logic         bank_load;
   logic         wave_wait;
 
   logic         load_miss;

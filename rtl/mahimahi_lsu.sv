@@ -142,6 +142,7 @@ module mahimahi_lsu #(
   logic          store_gate;
   logic          issue;
   logic          issue_store;
+  logic          issue_store_line;
   logic          tag_read;
   logic [5:0]    tag_set;
   logic [31:0]   xbar_lane_mask;
@@ -194,6 +195,7 @@ module mahimahi_lsu #(
     .store_gate(store_gate),
     .issue(issue),
     .issue_store(issue_store),
+    .issue_store_line(issue_store_line),
     .tag_read(tag_read),
     .tag_set(tag_set),
     .xbar_lane_mask(xbar_lane_mask),
@@ -265,7 +267,6 @@ module mahimahi_lsu #(
   logic [3:0]    way_valid;
   logic [139:0]  way_tag;
   logic [1:0]    lru_way;
-  logic          bank_load;
   logic          bank_store;
   logic          bank_enable;
   logic          bank_write;
@@ -308,7 +309,6 @@ module mahimahi_lsu #(
     .way_valid(way_valid),
     .way_tag(way_tag),
     .lru_way(lru_way),
-    .bank_load(bank_load),
     .bank_store(bank_store),
     .bank_enable(bank_enable),
     .bank_write(bank_write),
@@ -358,7 +358,8 @@ module mahimahi_lsu #(
     .cmp_set(cmp_addr[5:0]),
     .cmp_lane_mask(cmp_lane_mask),
     .cmp_lane_word(cmp_lane_word),
-    .bank_load(bank_load),
+    .issue_line(tag_read),
+    .issue_store_line(issue_store_line),
     .bank_store(bank_store),
     .bank_enable(bank_enable),
     .bank_write(bank_write),
