@@ -51,7 +51,9 @@ kept shallow. Everything else that the bank enables need is a flop output
 during the compare: the set, the tag, the epoch, the decoded load and store
 kinds with a non-zero mask already folded in, the scope and the squash. A
 store writes the banks only when it hits and its line is full (line_full of
-the store crossbar). A partial store reads them instead.
+the store crossbar). A partial store reads them instead. Each bank also keeps
+its own flops for the address and write-data mux selects, loaded at issue, so
+that no select tree spans the die in the compare cycle.
 
 The miss decision is a separate term from the bank enables. It goes only into
 the stop flops and into the flag that drops the line's return beat at the
