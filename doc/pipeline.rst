@@ -275,8 +275,9 @@ counts.
 ========== ======= ========= ================================================
 DATA_BANKS Cells   Registers Tightest path in the estimate
 ========== ======= ========= ================================================
-16         92,537  19,986    store crossbar full-line flag to the bank write
-                             enables, 15 ps to spare
+16         93,114  20,018    coalescer loop into the queue read pointer, 3 ps
+                             to spare, and the store crossbar's full-line flag
+                             to the bank write enables, 3 ps
 8          94,471  20,295    input queue read pointer, 1 ps to spare
 ========== ======= ========= ================================================
 
