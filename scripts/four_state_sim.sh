@@ -61,7 +61,7 @@ for netlist in "$@"; do
   echo "=== simulate, log in $log"
   begin=$(date +%s.%N)
   make --no-print-directory -f tools/gatesim.mk gatesim-run \
-    GATESIM_DIR="$run_dir" GATESIM_CACHE=build/four_state/cache \
+    GATESIM_DIR="$run_dir" \
     GATESIM_LIBRARY="$(echo "$kit_dir"/asap7sc7p5t_*.v)" \
     GATESIM_FILES="$run_dir/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv $(echo models/*.sv) $simulated tb/four_state_tb.sv" \
     GATESIM_TOP=four_state_tb 2>&1 | tee "$log" | grep --line-buffered -e '^four state'

@@ -1,20 +1,26 @@
 # Gate-level scan shift and four-state runs
 
 RESULTS_DIR ?= build/lsu
-GATESIM_STAGE ?= 3_place
+
+# The clock tree stage reorders the chains and rewrites the chain file, so the
+# newest stage database is taken unless a stage is named.
+GATESIM_STAGE ?= $(basename $(notdir $(firstword $(shell ls -t $(addprefix $(RESULTS_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb) 2>/dev/null))))
+ifeq ($(GATESIM_STAGE),)
+GATESIM_STAGE := 3_place
+endif
 SCAN_SIM_DIR := build/scan_sim
 GATESIM_NETLIST := $(SCAN_SIM_DIR)/$(GATESIM_STAGE).v
 GATESIM_CHAINS := $(SCAN_SIM_DIR)/scan_chains.txt
 
 .PHONY: gatesim-netlist scan-sim scan-sim-bad four-state four-state-bad
 
-# Write the stage's netlist and take the chain file of the same placement
+# Write the stage's netlist and take the chain file of the same run
 gatesim-netlist: PNR_THREADS = 4
 gatesim-netlist: $(RESULTS_DIR)/$(GATESIM_STAGE).odb
 	@mkdir -p $(SCAN_SIM_DIR)
 	@test -f $(RESULTS_DIR)/scan_chains.txt || { echo "gatesim-netlist: no $(RESULTS_DIR)/scan_chains.txt"; exit 1; }
-	@if [ $(RESULTS_DIR)/scan_chains.txt -nt $(RESULTS_DIR)/3_place.odb ]; then \
-	  echo "gatesim-netlist: the chain file is newer than $(RESULTS_DIR)/3_place.odb, so a placement is still running"; \
+	@if [ $(RESULTS_DIR)/scan_chains.txt -nt $(RESULTS_DIR)/$(GATESIM_STAGE).odb ]; then \
+	  echo "gatesim-netlist: the chain file is newer than $(RESULTS_DIR)/$(GATESIM_STAGE).odb, so a stage is still running"; \
 	  exit 1; \
 	fi
 	rm -f $(GATESIM_NETLIST)

@@ -52,7 +52,7 @@ fi
 echo "=== simulate, log in $log"
 begin=$(date +%s.%N)
 make --no-print-directory -f tools/gatesim.mk gatesim-run \
-  GATESIM_DIR="$run_dir" GATESIM_CACHE=build/scan_sim/cache \
+  GATESIM_DIR="$run_dir" \
   GATESIM_LIBRARY="$(echo "$kit_dir"/asap7sc7p5t_*.v)" \
   GATESIM_INCLUDE="$run_dir" \
   GATESIM_FILES="$run_dir/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv $(echo models/*.sv) $netlist tb/scan_shift_tb.sv" \
