@@ -34,9 +34,7 @@ set corners {slow SS fast FF}
 set top_module mahimahi_lsu
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
-set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set hold_buffer BUFx2_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG* SDFL*}
 set filler_masters {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
@@ -50,13 +48,15 @@ set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
 
-# Macros
+# Macros. A bank channel under 14 um keeps no rows, so it carries only the
+# wires to the bank pins; the middle gap of the bank rows is wide enough for
+# rows and takes the clock and scan pins.
 set macro_halo 2.0
 set bank_channel 8.0
 set bank_middle_gap 18.9
-set dirty_column_gap 18.0
-set dirty_east_margin 23.0
-set dirty_stack_gap 1.0
+set dirty_column_gap 4.0
+set dirty_east_margin 16.0
+set dirty_stack_pitch 36.0
 
 # Pins
 set pin_layers_west_east {M4 M6}
@@ -83,10 +83,8 @@ set m8_strap [list width 1.6 pitch 21.6 \
 set m9_strap {width 1.6 spacing 1.6}
 set upper_cut_pitch 0.12
 
-# Scan
+# Placement and scan
 set scan_chain_count 16
-
-# Placement
 set place_density 0.60
 set spare_cells {
   SDFHx1_ASAP7_75t_L 4
@@ -102,15 +100,6 @@ set spare_cells {
 }
 set spare_offset 6.0
 
-# Timing groups reported at every stage
-set leader_loop_endpoints {u_coalescer.lanes_done* u_coalescer.line_* u_coalescer.g_lane*lane_mask*}
-set tag_macro_master fakeram7_64x256
-set bank_macro_master fakeram_256x64
-
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # Clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -118,7 +107,15 @@ set cts_max_skew 30
 set hold_margin 5
 set hold_buffer_percent 40
 
-# Routing limits
+# Routing. Detailed routing starts only within route_wns_limit of the clock on
+# global routes.
+set signal_layers M2-M7
+set clock_layers M4-M7
 set route_adjustment 0.25
 set route_wns_limit -60
 set route_iterations 64
+
+# Timing groups reported at every stage
+set leader_loop_endpoints {u_coalescer.lanes_done* u_coalescer.line_* u_coalescer.g_lane*lane_mask*}
+set tag_macro_master fakeram7_64x256
+set bank_macro_master fakeram_256x64

@@ -202,24 +202,36 @@ if {$ok} {
 }
 result $ok "tag macro" $detail
 
-# Dirty masks in two columns of four in the east third, pins facing west
+# Dirty masks on their side in two staggered columns of four in the east third
 set ok [expr {[llength $masks] == 8}]
 set columns [dict create]
+set spans {}
 foreach inst $masks {
   lassign [box_um $inst] x1 y1 x2 y2
   dict lappend columns [format %.3f $x1] $inst
-  if {[$inst getOrient] ne "R0" || $x1 < $core_lx + 2.0 * $core_width / 3} {
+  lappend spans [list $x1 $y1 $y2]
+  if {[$inst getOrient] ne "R90" || ($x1 + $x2) / 2 < $core_lx + 2.0 * $core_width / 3} {
     set ok 0
   }
 }
-set column_sizes {}
-dict for {x members} $columns {
-  lappend column_sizes [llength $members]
-}
+set column_sizes [lmap {x members} $columns {llength $members}]
 if {$column_sizes ne {4 4}} {
   set ok 0
 }
-result $ok "dirty mask columns" "columns of [join $column_sizes {, }] at x [join [dict keys $columns] {, }] um, east third from [format %.1f [expr {$core_lx + 2.0 * $core_width / 3}]] um"
+set stacked 0
+foreach a $spans {
+  foreach b $spans {
+    lassign $a ax ay1 ay2
+    lassign $b bx by1 by2
+    if {$ax != $bx && $ay1 < $by2 && $by1 < $ay2} {
+      set stacked 1
+    }
+  }
+}
+if {$stacked} {
+  set ok 0
+}
+result $ok "dirty mask columns" "R90 columns of [join $column_sizes {, }] at x [join [dict keys $columns] {, }] um, centres east of [format %.1f [expr {$core_lx + 2.0 * $core_width / 3}]] um, [expr {$stacked ? {overlapping} : {staggered}}] in height"
 
 # Keep-outs: no logic cell within the halo of a macro
 set halo_boxes {}
