@@ -20,6 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk \
   $(wildcard tools/hooks/*.tcl)
 HASH := scripts/stage_hash.sh
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Run one flow stage with its log
 define run_stage
@@ -82,7 +83,7 @@ $(RESULTS_DIR)/final.hash: FORCE $(RESULTS_DIR)/5_route.odb
 
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/final.hash
 	$(call run_stage,6_final)
-	$(PYTHON_EXE) scripts/merge_gds.py $(RESULTS_DIR)/6_final.def $@ 2>&1 | tee -a $(LOG_DIR)/6_final.log
+	$(PYTHON) scripts/merge_gds.py $(RESULTS_DIR)/6_final.def $@ 2>&1 | tee -a $(LOG_DIR)/6_final.log
 
 final: $(RESULTS_DIR)/6_final.gds
 

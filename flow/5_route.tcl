@@ -1,0 +1,39 @@
+# Global and detailed routing
+
+source flow/common.tcl
+source flow/report.tcl
+load_stage 4_cts
+
+# Route globally; remaining overflow stops the stage
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $results_dir/reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+save_stage 5_1_global_route
+
+# Detailed routing only when timing is close
+set setup_wns [sta::worst_slack -max]
+if {$setup_wns < $route_wns_limit} {
+  error "route: setup WNS [format %.1f $setup_wns] ps on global routes, under $route_wns_limit ps, so detailed routing is not started"
+}
+
+filler_placement $filler_masters
+global_connect
+detailed_route -output_drc $results_dir/reports/5_route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_end_iter $route_iterations
+run_hook route
+
+check_placement
+report_stage 5_route
+save_stage 5_route 1
