@@ -108,6 +108,9 @@ run_job rtl_to_synth || failed=1
 # Prove the layout netlist against the synthesized one, register by register
 if [ -n "$netlist" ]; then
   echo "equiv: layout netlist $netlist"
+  if [ -n "${layout:-}" ] && [ "$synth" -nt "$layout" ]; then
+    echo "equiv: note: $layout is older than $synth, so the layout may not be of this netlist"
+  fi
   strip_scan_out "$netlist" "$work/in/layout.v"
   cat > "$work/synth_to_layout.yaml" <<EOF
 input_paths: ['in/synth.v', 'in/layout.v']
