@@ -60,7 +60,7 @@ for netlist in "$@"; do
   # Compile and run in the simulator
   echo "=== simulate, log in $log"
   begin=$(date +%s.%N)
-  make --no-print-directory -f tools/gatesim.mk gatesim-run \
+  timeout "${GATESIM_TIMEOUT:-3600}" make --no-print-directory -f tools/gatesim.mk gatesim-run \
     GATESIM_DIR="$run_dir" \
     GATESIM_LIBRARY="$(echo "$kit_dir"/asap7sc7p5t_*.v)" \
     GATESIM_FILES="$run_dir/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv $(echo models/*.sv) $simulated tb/four_state_tb.sv" \

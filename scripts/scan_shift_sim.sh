@@ -51,7 +51,7 @@ fi
 # Compile and run in the simulator
 echo "=== simulate, log in $log"
 begin=$(date +%s.%N)
-make --no-print-directory -f tools/gatesim.mk gatesim-run \
+timeout "${GATESIM_TIMEOUT:-3600}" make --no-print-directory -f tools/gatesim.mk gatesim-run \
   GATESIM_DIR="$run_dir" \
   GATESIM_LIBRARY="$(echo "$kit_dir"/asap7sc7p5t_*.v)" \
   GATESIM_INCLUDE="$run_dir" \
