@@ -163,6 +163,7 @@ package lsu_ref_model_pkg;
     int unsigned store_misses;
     int unsigned write_backs;
     int unsigned epoch_wraps;
+    int unsigned lru_victims;
 
     function new();
       clear_cache();
@@ -378,6 +379,10 @@ package lsu_ref_model_pkg;
         // miss: victim, its dirty bytes, then the fill
         load_misses++;
         way = choose_victim(set, line_tag);
+        if (valid[set][0] && valid[set][1] && valid[set][2] && valid[set][3] &&
+            tag[set][way] != line_tag) begin
+          lru_victims++;
+        end
         if (valid[set][way] && dirty_line[set][way]) begin
           write_back(set, way, 0, instr);
         end

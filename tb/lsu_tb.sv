@@ -760,9 +760,11 @@ module lsu_tb;
   task automatic report(string name);
     $display("%s: %0d instructions, %0d beats and %0d requests checked, cycle %0d", name, accepted,
              beats_checked, requests_checked, cycle);
-    $display("%s: load hits %0d, misses %0d, store hits %0d, misses %0d, write-backs %0d, epoch wraps %0d",
+    $display("%s: load hits %0d, misses %0d, store hits %0d, misses %0d, write-backs %0d",
              name, model.load_hits, model.load_misses, model.store_hits, model.store_misses,
-             model.write_backs, model.epoch_wraps);
+             model.write_backs);
+    $display("%s: pseudo-LRU victims %0d, epoch wraps %0d", name, model.lru_victims,
+             model.epoch_wraps);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1020,11 +1022,11 @@ module lsu_tb;
     end else if (choice < 74) begin
       return random_access(OP_STORE_W);
     end else if (choice < 79) begin
-      return sync_op(OP_FENCE, 2'(rng.range(0, 3)), 5'(rng.range(0, 7)));
+      return sync_op(OP_FENCE, 2'(rng.range(0, 3)), 5'(rng.range(0, rng.chance(80) ? 7 : 31)));
     end else if (choice < 85 && allow_acquire) begin
       return sync_op(OP_ACQUIRE, 2'(rng.range(0, 3)), 5'(rng.range(0, 7)));
     end else if (choice < 91) begin
-      return sync_op(OP_RELEASE, 2'(rng.range(0, 3)), 5'(rng.range(0, 7)));
+      return sync_op(OP_RELEASE, 2'(rng.range(0, 3)), 5'(rng.range(0, rng.chance(80) ? 7 : 31)));
     end else if (choice < 96) begin
       instruction_t instr;
       instr = config_ctrl(rng.chance(50), !rng.chance(15));
@@ -1643,6 +1645,38 @@ module lsu_tb;
     end_test("case_store_then_evict");
   endtask
 
+  // Pseudo-LRU victims, dirty ways and write-backs in every set and way.
+  task automatic case_every_set();
+    begin_test("case_every_set");
+    send(config_ctrl(1'b0, 1'b1));
+    for (int set = 0; set < SETS; set++) begin
+      logic [40:0] lines[6];
+      foreach (lines[t]) begin
+        lines[t] = line_at(REGION_A + 35'h500 + 35'(t), set);
+      end
+      for (int t = 0; t < 4; t++) begin
+        send(full_line(OP_LOAD, lines[t], 5'(set), SCOPE_WAVEFRONT));
+      end
+      for (int k = 0; k < 3; k++) begin
+        send(words(OP_STORE_W, lines[rng.range(0, 3)], rng.range(0, 28), 3, 5'(set),
+                   SCOPE_WAVEFRONT));
+        send(full_line(OP_LOAD, lines[rng.range(0, 3)], 5'(set), SCOPE_WAVEFRONT));
+      end
+      send(full_line(OP_LOAD, lines[4], 5'(set), SCOPE_WAVEFRONT));
+      send(words(OP_STORE_B, lines[rng.range(0, 4)], rng.range(0, 28), 4, 5'(set),
+                 SCOPE_WORKGROUP));
+      send(full_line(OP_LOAD, lines[5], 5'(set), SCOPE_WAVEFRONT));
+      send(full_line(OP_LOAD, lines[rng.range(0, 5)], 5'(set), SCOPE_WAVEFRONT));
+      wait_queue(16);
+      if (set % 16 == 15) begin
+        $display("case_every_set: sets up to %0d sent, %0d pseudo-LRU victims so far", set,
+                 model.lru_victims);
+      end
+    end
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd27));
+    end_test("case_every_set");
+  endtask
+
   // worked coalescing example, lane 6 inactive
   task automatic case_coalescer_example();
     instruction_t instr;
@@ -1757,6 +1791,7 @@ module lsu_tb;
         case_scope_store();
         case_byte_collision();
         case_coalescer_example();
+        case_every_set();
       end
       "r1_stale_row":              r1_stale_row();
       "r2_held_store":             r2_held_store();
@@ -1772,6 +1807,7 @@ module lsu_tb;
       "case_store_then_evict":     case_store_then_evict();
       "case_coalescer_example":    case_coalescer_example();
       "case_fill_with_read":       case_fill_with_read();
+      "case_every_set":            case_every_set();
       default: begin
         fail($sformatf("unknown test %s", name));
         stop_failed("no such test");
