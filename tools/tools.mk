@@ -20,6 +20,10 @@ EQUIV_THREADS ?= 8
 RUN_EQUIV = SYNTH=$(SYNTH) EQUIV=$(EQUIV) PNR=$(PNR) DATA_BANKS=$(DATA_BANKS) EQUIV_THREADS=$(EQUIV_THREADS) \
   bash tools/equiv.sh $(EQUIV_NETLIST)
 
+# This file is included more than once, so the target is defined only at the first
+ifndef equiv_target_defined
+equiv_target_defined := 1
 .PHONY: equiv
 equiv:
 	$(RUN_EQUIV)
+endif
