@@ -1,0 +1,85 @@
+Layout runs
+===========
+
+Each run below was made with the flow of the repository at the time, on the
+netlist that synthesis gave from the RTL of that moment. A run that decided
+something has a record of its own. Slacks are at the slow corner in the
+functional mode, with 5% OCV and the specification's uncertainty. Hold is the
+worse of the slow and the fast corner. Cell area counts standard cells only
+(the macros add 14,665 um2 to a core of about 50,500 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist cells
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `place_unclocked <place_unclocked.rst>`_
+     - 93,884
+     - placement
+     - +83.4, flops untimed
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 17,345
+   * - place_clocked, same record
+     - 93,884
+     - placement
+     - +46.7
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 17,327
+   * - cts_macro_leaves, `cts_macro_clock <cts_macro_clock.rst>`_
+     - 93,329
+     - clock tree
+     - -13.1
+     - -104.3
+     - -72.2
+     - not routed
+     - not routed
+     - 19,632
+   * - cts_macro_buffers, same record
+     - 93,329
+     - clock tree
+     - +2.6
+     - 0
+     - -35.7
+     - not routed
+     - not routed
+     - 19,490
+   * - `cts_scan_order <cts_scan_order.rst>`_
+     - 93,445
+     - clock tree
+     - -2.2
+     - -2.2
+     - +4.9
+     - not routed
+     - not routed
+     - 19,331
+   * - route_upright_masks, `route_dirty_wall <route_dirty_wall.rst>`_
+     - 93,445
+     - global route, failed
+     - not timed
+     - not timed
+     - not timed
+     - 39% of the die over capacity
+     - not run
+     - 19,331
+   * - route_side_masks, `route_global_timing <route_global_timing.rst>`_
+     - 93,089
+     - global route
+     - -221.4
+     - -63,949
+     - -7.4
+     - 19,831 tracks over the adjusted capacity
+     - not run
+     - 20,369
