@@ -140,7 +140,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -max_buffer_percent $hold_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement

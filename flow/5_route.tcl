@@ -9,14 +9,19 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $results_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair on global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# Repair on global routes. Setup and hold are repaired together, because a
+# setup repair alone is taken back where it costs hold at the macro pins. A
+# later round mends the nets that the one before sent around on rerouting.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "route: repair round %d, setup WNS %.1f ps, hold WNS %.1f ps" $round \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 report_stage 5_1_global_route
 save_stage 5_1_global_route
 

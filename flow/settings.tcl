@@ -36,9 +36,11 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG* SDFL*}
-set filler_masters {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+set filler_masters {}
+foreach vt {L SL} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${filler}_ASAP7_75t_$vt
+  }
 }
 
 # Floorplan
@@ -114,6 +116,7 @@ set clock_layers M4-M7
 set route_adjustment 0.25
 set route_wns_limit -60
 set route_iterations 64
+set route_repair_rounds 3
 
 # Timing groups reported at every stage
 set leader_loop_endpoints {u_coalescer.lanes_done* u_coalescer.line_* u_coalescer.g_lane*lane_mask*}
