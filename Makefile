@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include protocol/model.mk
+-include tb/bench.mk
 -include tools/sim.mk
 
 RESULTS_DIR ?= build/lsu
@@ -29,7 +30,10 @@ define run_stage
 endef
 
 .PHONY: FORCE synth floorplan place cts route final picture check-floorplan \
-  check-floorplan-bad early signoff clean
+  check-floorplan-bad early signoff bench clean
+
+# Testbench in the simulator where its make include is present
+bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
 
 # Synthesis
 $(RESULTS_DIR)/synth.hash: FORCE
@@ -95,6 +99,7 @@ picture:
 	@test -n "$(PICTURE_DEF)" || { echo "picture: no DEF in $(RESULTS_DIR)"; exit 1; }
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash scripts/layout_picture.tcl
+	convert $(PICTURE) -colors 16 PNG8:$(PICTURE)
 
 # Floorplan and scan targets on the placed design
 CHECK_STAGE ?= 3_place
