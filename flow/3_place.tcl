@@ -14,7 +14,7 @@ source flow/spares.tcl
 
 # Repair slew, load and setup
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_args
 detailed_placement
 run_hook place
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held back"
 
 # Build the tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -max_skew $cts_max_skew -sink_clustering_enable
+  -sink_clustering_enable {*}$cts_args
 run_hook cts
 
 # Give each macro a clock buffer of its own beside its clock pins, as a sibling

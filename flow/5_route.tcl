@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 # later round mends the nets that the one before sent around on rerouting.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}$repair_design_args
   repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental

@@ -1,6 +1,16 @@
 # Shared steps of the flow scripts
 
+# Tool-specific additions live under tools/hooks and are optional
+proc run_hook {name} {
+  set hook tools/hooks/$name.tcl
+  if {[file exists $hook]} {
+    puts "hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
 source flow/settings.tcl
+run_hook settings
 
 set results_dir $::env(RESULTS_DIR)
 set sdc_file $::env(SDC_FILE)
@@ -57,14 +67,6 @@ proc save_stage {stage {def 0}} {
   puts "saved $results_dir/$stage.odb"
 }
 
-# Tool-specific additions live under tools/hooks and are optional
-proc run_hook {name} {
-  set hook tools/hooks/$name.tcl
-  if {[file exists $hook]} {
-    puts "hook $hook"
-    uplevel #0 [list source $hook]
-  }
-}
 
 proc block {} {
   return [ord::get_db_block]

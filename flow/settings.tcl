@@ -88,6 +88,7 @@ set upper_cut_pitch 0.12
 # Placement and scan
 set scan_chain_count 16
 set place_density 0.60
+set repair_design_args {}
 set spare_cells {
   SDFHx1_ASAP7_75t_L 4
   NAND2x1_ASAP7_75t_L 4
@@ -106,6 +107,7 @@ set spare_offset 6.0
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew 30
+set cts_args {}
 set hold_margin 5
 set hold_buffer_percent 40
 
