@@ -125,6 +125,7 @@ module lsu_tb;
   int unsigned     credit_count = 0;
   longint unsigned progress_cycle = 0;
   int unsigned     watchdog_cycles = 4000;
+  longint unsigned ready_low_samples = 0;
 
   // reset tracking: a copy of the three-stage synchronizer
   bit              stage1 = 1'b1;
@@ -499,6 +500,9 @@ module lsu_tb;
     if (came_up && cycle == up_cycle) begin
       offered_at_up = sh_req_valid;
       taken_at_up = was_accepted;
+    end
+    if (armed && came_up && sh_req_valid && sh_req_ready === 1'b0) begin
+      ready_low_samples++;
     end
     if (was_accepted) begin
       instruction_t instr;
@@ -1766,6 +1770,152 @@ module lsu_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // counterexamples of the protocol models, one case file each in tests/cases
+
+  localparam logic [40:0] CASE_A = 41'h45;
+  localparam logic [40:0] CASE_B = 41'h49;
+
+  // one lane of one line, word 0
+  function automatic instruction_t lane0(logic [3:0] op, logic [40:0] line_addr, logic [6:0] offset,
+                                         logic [31:0] data, logic [4:0] wave, logic [1:0] scope);
+    instruction_t instr;
+    instr = blank(op, scope, wave);
+    instr.mask = 32'h1;
+    instr.addr[47:0] = {line_addr, offset};
+    instr.data[31:0] = data;
+    return instr;
+  endfunction
+
+  // Each case starts from a reset block, as its file assumes, with the given
+  // number of credits granted after the link comes up.
+  task automatic begin_case(string name, int unsigned credits);
+    begin_test(name);
+    wait_idle();
+    u_l2.set_pool(credits);
+    pulse_reset(2);
+    wait_up();
+    u_l2.set_timing(1, 24, 1, 12);
+  endtask
+
+  task automatic protocol_gap_reissue();
+    begin_case("protocol_gap_reissue", 8);
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_B, CASE_A, 7'd0, 32'h5A, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    end_test("protocol_gap_reissue");
+  endtask
+
+  task automatic protocol_r1_release();
+    begin_case("protocol_r1_release", 8);
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd1, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    end_test("protocol_r1_release");
+  endtask
+
+  task automatic protocol_r1_wrap();
+    begin_case("protocol_r1_wrap", 8);
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd1, SCOPE_WAVEFRONT));
+    advance_epoch_to(63);
+    send(sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd0));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    if (model.epoch_wraps == 0) begin
+      fail("protocol_r1_wrap: the epoch did not wrap");
+    end
+    end_test("protocol_r1_wrap");
+  endtask
+
+  task automatic protocol_r2_store_reuse();
+    begin_case("protocol_r2_store_reuse", 8);
+    u_l2.set_timing(100, 100, 1, 12);
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, 32'h1122_3344, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    wait_idle();
+    if (u_l2.read_line(CASE_A)[31:0] !== 32'h1122_3344) begin
+      fail("protocol_r2_store_reuse: the L2 word of A is not 0x11223344");
+    end
+    end_test("protocol_r2_store_reuse");
+  endtask
+
+  task automatic protocol_r3_store_miss_buffer();
+    longint unsigned ready_low_before;
+    begin_case("protocol_r3_store_miss_buffer", 2);
+    u_l2.set_timing(5, 10, 50, 50);
+    ready_low_before = ready_low_samples;
+    send(lane0(OP_STORE_B, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_W, CASE_B, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    for (int k = 0; k < 4; k++) begin
+      send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'(k), SCOPE_WAVEFRONT));
+    end
+    wait_idle();
+    $display("protocol_r3_store_miss_buffer: sh_req_ready low for %0d offered cycles",
+             ready_low_samples - ready_low_before);
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("protocol_r3_store_miss_buffer");
+  endtask
+
+  task automatic protocol_r5_fence();
+    begin_case("protocol_r5_fence", 8);
+    watchdog_cycles = 1000;
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(sync_op(OP_FENCE, SCOPE_WAVEFRONT, 5'd0));
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+      send(sync_op(round == 0 ? OP_FENCE : OP_RELEASE, SCOPE_AGENT, 5'd0));
+      send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    end
+    wait_idle();
+    watchdog_cycles = 4000;
+    end_test("protocol_r5_fence");
+  endtask
+
+  task automatic protocol_r6_stale_fill();
+    int unsigned reads_before;
+    begin_case("protocol_r6_stale_fill", 8);
+    u_l2.set_timing(300, 300, 1, 12);
+    reads_before = u_l2.reads;
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    while (u_l2.reads == reads_before) begin
+      tick(1);
+    end
+    pulse_reset(2);
+    wait_up();
+    u_l2.inject_stray_fill(rng.line_bits());
+    u_l2.set_timing(1, 24, 1, 12);
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    end_test("protocol_r6_stale_fill");
+  endtask
+
+  task automatic protocol_r7_write_through();
+    begin_case("protocol_r7_write_through", 8);
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_W, CASE_A, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(config_ctrl(1'b1, 1'b1));
+    send(lane0(OP_STORE_W, CASE_A, 7'd8, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    wait_idle();
+    if (u_l2.read_line(CASE_A)[95:0] !== model.read_program(CASE_A)[95:0]) begin
+      fail("protocol_r7_write_through: the L2 does not hold both stored words of A");
+    end
+    end_test("protocol_r7_write_through");
+  endtask
+
+  //--------------------------------------------------------------------------
   // runs
 
   task automatic run_test(string name);
@@ -1807,6 +1957,16 @@ module lsu_tb;
       "case_store_then_evict":     case_store_then_evict();
       "case_coalescer_example":    case_coalescer_example();
       "case_fill_with_read":       case_fill_with_read();
+      "protocol": begin
+        protocol_gap_reissue();
+        protocol_r1_release();
+        protocol_r1_wrap();
+        protocol_r2_store_reuse();
+        protocol_r3_store_miss_buffer();
+        protocol_r5_fence();
+        protocol_r6_stale_fill();
+        protocol_r7_write_through();
+      end
       "case_every_set":            case_every_set();
       default: begin
         fail($sformatf("unknown test %s", name));
