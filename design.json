@@ -39,7 +39,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=random +seed=3", "+test=reset_mid", "+test=hazards", "+test=corners",
-                 "+test=case_fill_with_read"]
+                 "+test=case_fill_with_read", "+test=protocol"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsu_ref_model.sv",
