@@ -127,23 +127,26 @@ set tag_x [expr {$core_lx + ($core_width - [to_um [$tag_master getWidth]]) / 2}]
 set tag_y [expr {$core_ly + ($core_height - [to_um [$tag_master getHeight]]) / 2}]
 put_macro $tag $tag_x $tag_y R0 1
 
-# Place the dirty-mask macros in two columns of four in the east third. They
-# are turned on their side and the columns are staggered, so that a wire from
-# west to east passes at most one of them below M5.
+# Place the dirty-mask macros in two columns of four in the east third. Each
+# column holds two pairs with pins facing a shared channel, like the banks, and
+# the pairs of the two columns alternate in height, so that a wire from west to
+# east passes at most two of them below M5.
 set masks [macros_of fakeregfile_64x64]
 set mask_master [[lindex $masks 0] getMaster]
-set mask_width [to_um [$mask_master getHeight]]
-set mask_height [to_um [$mask_master getWidth]]
-set column_height [expr {3.5 * $dirty_stack_pitch + $mask_height}]
+set mask_width [to_um [$mask_master getWidth]]
+set mask_height [to_um [$mask_master getHeight]]
+set mask_pair_width [expr {2 * $mask_width + $dirty_channel}]
+set column_height [expr {3 * $dirty_pair_pitch + $mask_height}]
 set column_y [expr {$core_ly + ($core_height - $column_height) / 2}]
-set east_column_x [expr {$core_ux - $dirty_east_margin - $mask_width}]
-set west_column_x [expr {$east_column_x - $dirty_column_gap - $mask_width}]
+set east_column_x [expr {$core_ux - $dirty_east_margin - $mask_pair_width}]
+set west_column_x [expr {$east_column_x - $dirty_column_gap - $mask_pair_width}]
 foreach mask $masks slot [lsearch -all $masks *] {
   set column [expr {$slot / 4}]
-  set level [expr {$slot % 4}]
-  set x [expr {$column == 0 ? $west_column_x : $east_column_x}]
-  set y [expr {$column_y + ($level + 0.5 * $column) * $dirty_stack_pitch}]
-  put_macro $mask $x $y R90 1
+  set pair [expr {($slot % 4) / 2}]
+  set member [expr {$slot % 2}]
+  set x [expr {($column == 0 ? $west_column_x : $east_column_x) + $member * ($mask_width + $dirty_channel)}]
+  set y [expr {$column_y + (2 * $pair + $column) * $dirty_pair_pitch}]
+  put_macro $mask $x $y [expr {$member == 0 ? "MY" : "R0"}] 1
 }
 
 # Cut rows around the macros and insert taps

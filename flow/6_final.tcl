@@ -11,3 +11,15 @@ check_power_grid -net VSS
 write_verilog $results_dir/6_final.v
 run_hook final
 save_stage 6_final 1
+
+# Time the routed layout on extracted parasitics, after the database is written.
+# Extraction refuses a layout with shorts, and the stage then says so and goes
+# on to the GDS, so that the layout can still be inspected.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  set report [open $results_dir/reports/6_final.rpt w]
+  puts $report "routed timing not extracted: $message"
+  close $report
+  puts "final: routed timing not extracted: $message"
+} else {
+  report_stage 6_final
+}

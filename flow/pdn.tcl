@@ -30,13 +30,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 
-# Reach the macros' M4 supply pins from the M5 straps above them, or from the
-# M6 straps where a turned macro has its M4 pins upright
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -orient {R0 R180 MX MY} \
+# Reach the macros' M4 supply pins from the M5 straps above them
+define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
-define_pdn_grid -name turned_macros -macro -default -voltage_domains CORE -orient {R90 R270 MXR90 MYR90} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid turned_macros -layers {M4 M6}
 
 pdngen

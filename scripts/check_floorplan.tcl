@@ -202,36 +202,36 @@ if {$ok} {
 }
 result $ok "tag macro" $detail
 
-# Dirty masks on their side in two staggered columns of four in the east third
+# Dirty masks in two columns of four facing pairs in the east third
 set ok [expr {[llength $masks] == 8}]
-set columns [dict create]
-set spans {}
-foreach inst $masks {
-  lassign [box_um $inst] x1 y1 x2 y2
-  dict lappend columns [format %.3f $x1] $inst
-  lappend spans [list $x1 $y1 $y2]
-  if {[$inst getOrient] ne "R90" || ($x1 + $x2) / 2 < $core_lx + 2.0 * $core_width / 3} {
+set details {}
+set boxes [lmap inst $masks {box_um $inst}]
+foreach inst $masks box $boxes slot [lsearch -all $masks *] {
+  lassign $box x1 y1 x2 y2
+  set want [expr {$slot % 2 == 0 ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $want || ($x1 + $x2) / 2 < $core_lx + 2.0 * $core_width / 3} {
     set ok 0
+    lappend details "mask $slot is [$inst getOrient] at [format %.2f $x1]"
   }
-}
-set column_sizes [lmap {x members} $columns {llength $members}]
-if {$column_sizes ne {4 4}} {
-  set ok 0
-}
-set stacked 0
-foreach a $spans {
-  foreach b $spans {
-    lassign $a ax ay1 ay2
-    lassign $b bx by1 by2
-    if {$ax != $bx && $ay1 < $by2 && $by1 < $ay2} {
-      set stacked 1
+  if {$slot % 2 == 1} {
+    lassign [lindex $boxes [expr {$slot - 1}]] lx1 ly1 lx2 ly2
+    if {![near [expr {$x1 - $lx2}] $dirty_channel 0.1] || ![near $y1 $ly1 0.1]} {
+      set ok 0
+      lappend details "masks [expr {$slot - 1}] and $slot do not face an $dirty_channel um channel"
     }
   }
+  set crossing 0
+  foreach other $boxes {
+    if {[lindex $other 0] < $x2 && $x1 < [lindex $other 2]} {
+      incr crossing
+    }
+  }
+  if {$crossing > 2} {
+    set ok 0
+    lappend details "a north-south line through mask $slot crosses $crossing masks"
+  }
 }
-if {$stacked} {
-  set ok 0
-}
-result $ok "dirty mask columns" "R90 columns of [join $column_sizes {, }] at x [join [dict keys $columns] {, }] um, centres east of [format %.1f [expr {$core_lx + 2.0 * $core_width / 3}]] um, [expr {$stacked ? {overlapping} : {staggered}}] in height"
+result $ok "dirty mask columns" [expr {$ok ? [format "two columns of MY/R0 pairs facing %.1f um channels, centres east of %.1f um, at most two masks on any north-south line" $dirty_channel [expr {$core_lx + 2.0 * $core_width / 3}]] : [lrange $details 0 3]}]
 
 # Keep-outs: no logic cell within the halo of a macro
 set halo_boxes {}
