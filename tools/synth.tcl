@@ -8,7 +8,7 @@ set report_dir $out_dir/synth
 file mkdir $report_dir
 set_thread_count $threads
 
-# Read the slow corner, LVT first so that its units and tie cells lead
+# Read the slow corner, LVT first, as the first library sets the units
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} { set flow_home $::env(FLOW_HOME) }
 set lib_dir $flow_home/platforms/asap7/lib/NLDM
@@ -90,6 +90,9 @@ foreach cell [get_cells *] {
   if {[string match *_ASAP7_75t_SL $ref]} { incr slvt }
 }
 set share [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+if {$share > 32.0} {
+  flow_warning [format "SLVT is %.1f%% of the cells, over the specification's 32%%" $share]
+}
 
 # Read each module's own cells and submodules from the report
 set handle [open $report_dir/cells_by_unit.txt]
