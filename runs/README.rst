@@ -83,3 +83,30 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 19,831 tracks over the adjusted capacity
      - not run
      - 20,369
+   * - route_side_rounds, `route_detail_first <route_detail_first.rst>`_
+     - 93,089
+     - detailed route, stopped
+     - -39.8 on global routes
+     - -158 on global routes
+     - -8.6 on global routes
+     - 19,831 tracks over the adjusted capacity
+     - 5,369
+     - 20,768
+   * - final_side_masks, same record
+     - 91,548
+     - GDS
+     - -13.5 on global routes
+     - -13.5 on global routes
+     - +5.0 on global routes
+     - 9,488 tracks over the adjusted capacity
+     - 4,713
+     - 21,126
+   * - `route_upright_pairs <route_upright_pairs.rst>`_
+     - 91,548
+     - global route, stopped at the slack limit
+     - -80.2 on global routes
+     - -441.9 on global routes
+     - +0.2 on global routes
+     - 25,058 tracks over the adjusted capacity
+     - not run
+     - 21,237

@@ -38,6 +38,39 @@ whole repair back, because it cost hold slack:
 The write data pins of the macros need 50 ps of hold, so the same pins are
 tight for setup and for hold. A second run that let repair add up to 40% new
 buffers (-max_buffer_percent) took the repair back in the same way, with the
-same figures. The global routes also exceed the adjusted capacity on 18,109
-gcell edges, by 19,831 tracks in all, though every one of those edges still
-has free tracks. Detailed routing, the final stage and the GDS were not run.
+same figures.
+
+The routing stage now repairs setup and hold together in one call, inside an
+incremental global route, and does so in three rounds, because each reroute
+sends some of the repaired nets around congestion again. These runs started
+from the same clock tree database as the one above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair on global routes
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - setup, then hold (taken back)
+     - -221.4
+     - -63,949
+     - -7.4
+   * - together, round 1
+     - -151.3
+     - -2,022
+     - -14.1
+   * - together, round 2
+     - -43.6
+     - -253
+     - -33.2
+   * - together, round 3
+     - -39.8
+     - -158
+     - -8.6
+
+After three rounds the worst paths are still store data into the banks of the
+north row, and the leader loop has +47 ps at round 2. The global routes exceed
+the adjusted capacity on 18,109 gcell edges, by 19,831 tracks in all, though
+every one of those edges still has free tracks. Detailed routing followed, see
+the record on detailed routing.
