@@ -152,18 +152,18 @@ package lsu_ref_model_pkg;
     l2_request_t requests[$];
     line_t       lines[$];
 
-    int unsigned instruction_count;
-    int unsigned group_count;
-    int unsigned inconsistencies;
+    int unsigned instruction_count = 0;
+    int unsigned group_count = 0;
+    int unsigned inconsistencies = 0;
 
     // statistics
-    int unsigned load_hits;
-    int unsigned load_misses;
-    int unsigned store_hits;
-    int unsigned store_misses;
-    int unsigned write_backs;
-    int unsigned epoch_wraps;
-    int unsigned lru_victims;
+    int unsigned load_hits = 0;
+    int unsigned load_misses = 0;
+    int unsigned store_hits = 0;
+    int unsigned store_misses = 0;
+    int unsigned write_backs = 0;
+    int unsigned epoch_wraps = 0;
+    int unsigned lru_victims = 0;
 
     function new();
       clear_cache();
