@@ -17,6 +17,7 @@ LOG_DIR := $(RESULTS_DIR)/logs
 export FLOW_HOME RESULTS_DIR NETLIST SDC_FILE
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(SDC_FILES) tools/tools.mk \
   $(wildcard tools/hooks/*.tcl)
@@ -37,7 +38,7 @@ bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
 
 # Synthesis
 $(RESULTS_DIR)/synth.hash: FORCE
-	@$(HASH) $@ "DATA_BANKS=$(DATA_BANKS)" design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
+	@$(HASH) $@ "DATA_BANKS=$(DATA_BANKS) $(RTL_TOP) $(RTL_FILES)" $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/synth.hash
 	@mkdir -p $(LOG_DIR)
