@@ -8,6 +8,8 @@ include tools/tools.mk
 -include protocol/model.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include scripts/gatesim.mk
+-include tools/gatesim.mk
 
 RESULTS_DIR ?= build/lsu
 SYNTH_NETLIST := build/lsu/1_synth.v
