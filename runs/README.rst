@@ -65,6 +65,15 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not routed
      - not routed
      - 19,331
+   * - `cts_slvt_buffers <cts_slvt_buffers.rst>`_
+     - 93,445
+     - clock tree
+     - +2.5
+     - 0
+     - +4.9
+     - not routed
+     - not routed
+     - 19,894
    * - route_upright_masks, `route_dirty_wall <route_dirty_wall.rst>`_
      - 93,445
      - global route, failed
