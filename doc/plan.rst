@@ -365,12 +365,16 @@ beside the coalescer, and SLVT cells on the loop (at most 32% of all cells).
 Every version must give the reference model's line order and lane masks on
 every cycle.
 
-The figures are pending until the runs are made, and the runs' records in
-runs/ will fill them in.
+Both versions were placed with the same flow, the rest of the netlist
+unchanged (run record "Leader loop, plain and restructured" in runs/). The
+restructured loop uses a prefix one-hot leader and an AND-OR address select.
+Replicated leader registers were left out, because every slot of a stream of
+single-line instructions is a first slot and a leader registered a cycle ahead
+would need a bubble.
 
 ============== =========== ============ ==================
 Version        Loop cells  Block cells  Placed slack (ps)
 ============== =========== ============ ==================
-Plain          pending     pending      pending
-Restructured   pending     pending      pending
+Plain          3,139       92,093       +52.4
+Restructured   3,315       91,548       +62.0
 ============== =========== ============ ==================
