@@ -1,0 +1,79 @@
+# Clock arrival at every register and macro clock pin
+
+source flow/settings.tcl
+
+set results_dir $::env(RESULTS_DIR)
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set report_file $results_dir/reports/clock_${stage}_$corner.rpt
+
+# Read one corner alone, as sign-off does
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libs [dict get $corners $corner]] {
+  read_liberty $lib
+}
+read_db $results_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc summary {label values} {
+  set count [llength $values]
+  if {$count == 0} {
+    return [format "%-22s none" $label]
+  }
+  set sorted [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set mean [expr {$total / $count}]
+  set squares 0.0
+  foreach value $values {
+    set squares [expr {$squares + ($value - $mean) ** 2}]
+  }
+  set deviation [expr {sqrt($squares / $count)}]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  return [format "%-22s %6d pins  min %7.1f  max %7.1f  mean %7.1f  sd %5.1f  spread %6.1f ps" \
+    $label $count $low $high $mean $deviation [expr {$high - $low}]]
+}
+
+# Split clock pins into registers and macros, with both clock pins of each
+# two-port macro
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fake* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    lappend register_pins $pin
+  }
+}
+set macro_pins [get_pins -hierarchical *u_macro/*clk]
+
+# Report each corner
+set lines {}
+lappend lines "clock arrival at $stage, corner $corner, clock clk, rising edge, late"
+set register_arrivals {}
+foreach pin $register_pins {
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set macro_arrivals {}
+foreach pin $macro_pins {
+  lappend macro_arrivals [get_property $pin arrival_max_rise]
+}
+lappend lines [summary registers $register_arrivals]
+lappend lines [summary macros $macro_arrivals]
+lappend lines [summary {registers and macros} [concat $register_arrivals $macro_arrivals]]
+
+set out [open $report_file w]
+foreach line $lines {
+  puts $line
+  puts $out $line
+}
+close $out
+puts "wrote $report_file"
