@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets,
 clocks and power, and the design's own hazards. Each fault below was shown
 with its failing case, and the plan was then fixed. Rows R1 to R10 are the
 faults of that review. Rows S1 to S5 are cases found on a second reading of
-the plan, which the specification now settles.
+the plan, which the specification now settles. Row F1 is a change of the
+first floorplan that the layout runs made necessary.
 
 The tests are named as the testbench names them. They are listed as
 planned, and none of them has been run yet. The runs that cover R9 and R10
@@ -136,6 +137,17 @@ have not been made yet either.
      - The highest-numbered lane wins, for each byte separately, through
        one-hot lane selects per byte
      - case_byte_collision
+   * - F1
+     - The eight dirty masks in two upright columns of the east third close
+       199 um of M1 to M4 on one north-south line together with the banks.
+       About 6,500 nets must cross that line where the router counts 4,222
+       tracks, and global routing fails
+     - high
+     - The masks stand in two rows of four, 14 um inside the bank rows, and
+       take turns between the rows from west to east, so that a line crosses
+       at most one mask (112 um with the banks). None stands on the line of
+       the tag macro or in front of a bank channel
+     - Run record on the dirty masks in rows, floorplan check script
 
 The review also recomputed the rest of the plan and found it sound: the
 address split and tag word, the bank and dirty-mask mapping, the pairing at

@@ -144,8 +144,8 @@ Macros          Orientation x                  y                 Notes
 Banks 0 to 7    MY, R0      10.16 to 194.82    0 to 42.00        4 pairs
 Banks 8 to 15   R180, MX    10.16 to 194.82    220.44 to 262.44  4 pairs
 Tag             R0          85.87 to 119.12    107.82 to 154.62  centre
-Masks 0 to 3    R0          147.26 to 155.62   73.72 to 188.72   west column
-Masks 4 to 7    R0          173.62 to 181.98   73.72 to 188.72   east column
+Masks 0 to 3    R0          93.77 to 170.10    56.00 to 84.00    south row
+Masks 4 to 7    R0          102.86 to 186.46   178.44 to 206.44  north row
 =============== =========== ================== ================= ===========
 
 Each bank row holds four pairs in index order from west to east. In a pair
@@ -163,11 +163,18 @@ channel centre 174.1 um east and 42 um from the edge) are about 94 um across
 and 89 um up or down from the compare logic, so the enables travel at most
 about 185 um.
 
-The dirty masks stand in two columns of four, 1 um apart vertically and
-centred in height, with 18 um between the columns for the dirty-bit merge
-logic. The east column is 23 um from the east edge, which leaves room for
-the link registers and the store-miss buffer (about 3,400 flops) along the
-edge between the bank rows.
+The dirty masks stand in two rows of four, 14 um inside the bank rows,
+masks 0 to 3 in the south row and 4 to 7 in the north row. From west to east
+they take turns between the rows: the two halves of the middle gap, then the
+east half of bank 4, the west and east halves of banks 5 and 6, and the west
+half of bank 7. A north-south line therefore crosses at most one mask, and
+with the banks it loses at most 112 um of M1 to M4 out of 262 um. None of
+them stands on the line of the tag macro, which with the banks already closes
+130.8 um, or in front of a bank channel. Each keeps at least 8 um free west
+of its pins, and the east edge keeps about 18 um for the link registers and
+the store-miss buffer (about 3,400 flops) between the bank rows. Two columns
+of four in the east third had closed 199 um on one line, which global
+routing could not cross.
 
 Pins
 ~~~~

@@ -127,26 +127,34 @@ set tag_x [expr {$core_lx + ($core_width - [to_um [$tag_master getWidth]]) / 2}]
 set tag_y [expr {$core_ly + ($core_height - [to_um [$tag_master getHeight]]) / 2}]
 put_macro $tag $tag_x $tag_y R0 1
 
-# Place the dirty-mask macros in two columns of four in the east third. Each
-# column holds two pairs with pins facing a shared channel, like the banks, and
-# the pairs of the two columns alternate in height, so that a wire from west to
-# east passes at most two of them below M5.
+# Place the dirty masks just inside the bank rows with their pins facing west,
+# masks 0 to 3 above the south row and 4 to 7 below the north row. From west to
+# east they take turns between the rows, so that a north-south line crosses at
+# most one of them. The slots are the two halves of the middle gap and the bank
+# halves from the east half of bank 4 to the west half of bank 7, which keeps
+# them clear of the bank channels and of the tag macro.
 set masks [macros_of fakeregfile_64x64]
 set mask_master [[lindex $masks 0] getMaster]
 set mask_width [to_um [$mask_master getWidth]]
 set mask_height [to_um [$mask_master getHeight]]
-set mask_pair_width [expr {2 * $mask_width + $dirty_channel}]
-set column_height [expr {3 * $dirty_pair_pitch + $mask_height}]
-set column_y [expr {$core_ly + ($core_height - $column_height) / 2}]
-set east_column_x [expr {$core_ux - $dirty_east_margin - $mask_pair_width}]
-set west_column_x [expr {$east_column_x - $dirty_column_gap - $mask_pair_width}]
+set gap_space [expr {($bank_middle_gap - 2 * $mask_width) / 3}]
+set gap_x [expr {[to_um [[[lindex $banks 3] getBBox] xMax]] + $gap_space}]
+set slots [list $gap_x [expr {$gap_x + $mask_width + $gap_space}]]
+foreach bank [lrange $banks 4 7] {
+  set bank_x [to_um [[$bank getBBox] xMin]]
+  lappend slots $bank_x [expr {$bank_x + $mask_width}]
+}
+set slots [lrange [lreplace $slots 2 2] 0 7]
 foreach mask $masks slot [lsearch -all $masks *] {
-  set column [expr {$slot / 4}]
-  set pair [expr {($slot % 4) / 2}]
-  set member [expr {$slot % 2}]
-  set x [expr {($column == 0 ? $west_column_x : $east_column_x) + $member * ($mask_width + $dirty_channel)}]
-  set y [expr {$column_y + (2 * $pair + $column) * $dirty_pair_pitch}]
-  put_macro $mask $x $y [expr {$member == 0 ? "MY" : "R0"}] 1
+  if {$slot < 4} {
+    set x [lindex $slots [expr {2 * $slot}]]
+    set y [expr {$core_ly + $bank_height + $dirty_row_gap}]
+    put_macro $mask $x $y R0 1
+  } else {
+    set x [lindex $slots [expr {2 * ($slot - 4) + 1}]]
+    set y [expr {$core_uy - $bank_height - $dirty_row_gap - $mask_height}]
+    put_macro $mask $x $y R0 -1
+  }
 }
 
 # Cut rows around the macros and insert taps

@@ -56,10 +56,10 @@ set site_width 0.054
 set macro_halo 2.0
 set bank_channel 8.0
 set bank_middle_gap 18.9
+# At 4 um from the bank rows the band between the rows and the dirty masks
+# crowded on global routes, so the masks stand 14 um off.
+set dirty_row_gap 14.0
 set dirty_channel 8.0
-set dirty_column_gap 4.0
-set dirty_east_margin 16.0
-set dirty_pair_pitch 40.0
 
 # Pins
 set pin_layers_west_east {M4 M6}

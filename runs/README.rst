@@ -119,3 +119,30 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 25,058 tracks over the adjusted capacity
      - not run
      - 21,237
+   * - mask_rows_tag_line, `route_mask_rows <route_mask_rows.rst>`_
+     - 91,548
+     - global route, stopped in round 3
+     - -82.1 on global routes (round 2)
+     - not reported
+     - -63.4 on global routes (round 2)
+     - 18,082 gcell edges over the adjusted capacity (round 1)
+     - not run
+     - 19,544 at the clock tree
+   * - mask_rows_4um, same record
+     - 91,548
+     - global route
+     - -10.2 on global routes
+     - -17.9 on global routes
+     - +6.0 on global routes
+     - 15,759 tracks over the adjusted capacity
+     - not run
+     - 19,740
+   * - mask_rows_14um, same record
+     - 91,548
+     - global route
+     - +6.2 on global routes
+     - 0
+     - +6.8 on global routes
+     - 21,683 tracks over the adjusted capacity
+     - not run
+     - 20,020

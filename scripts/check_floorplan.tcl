@@ -202,36 +202,47 @@ if {$ok} {
 }
 result $ok "tag macro" $detail
 
-# Dirty masks in two columns of four facing pairs in the east third
+# Dirty masks just inside the bank rows, pins west, 0 to 3 south and 4 to 7 north. A
+# north-south line through a mask may cross the two banks and that mask, nothing more.
+set south_row_top [tcl::mathfunc::max {*}[lmap inst [lrange $banks 0 7] {lindex [box_um $inst] 3}]]
+set north_row_bottom [tcl::mathfunc::min {*}[lmap inst [lrange $banks 8 15] {lindex [box_um $inst] 1}]]
+set macro_boxes [lmap inst $macros {box_um $inst}]
 set ok [expr {[llength $masks] == 8}]
 set details {}
-set boxes [lmap inst $masks {box_um $inst}]
-foreach inst $masks box $boxes slot [lsearch -all $masks *] {
-  lassign $box x1 y1 x2 y2
-  set want [expr {$slot % 2 == 0 ? "MY" : "R0"}]
-  if {[$inst getOrient] ne $want || ($x1 + $x2) / 2 < $core_lx + 2.0 * $core_width / 3} {
+set worst_line 0.0
+foreach inst $masks slot [lsearch -all $masks *] {
+  lassign [box_um $inst] x1 y1 x2 y2
+  set gap [expr {$slot < 4 ? $y1 - $south_row_top : $north_row_bottom - $y2}]
+  if {[$inst getOrient] ne "R0" || abs($gap - $dirty_row_gap) > 0.1} {
     set ok 0
-    lappend details "mask $slot is [$inst getOrient] at [format %.2f $x1]"
+    lappend details [format "mask %d is %s at %.2f,%.2f, %.2f um from its bank row" $slot [$inst getOrient] $x1 $y1 $gap]
   }
-  if {$slot % 2 == 1} {
-    lassign [lindex $boxes [expr {$slot - 1}]] lx1 ly1 lx2 ly2
-    if {![near [expr {$x1 - $lx2}] $dirty_channel 0.1] || ![near $y1 $ly1 0.1]} {
+  for {set x [expr {$x1 + 0.05}]} {$x < $x2} {set x [expr {$x + 0.1}]} {
+    set blocked 0.0
+    foreach box $macro_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx1 < $x && $x < $bx2} {
+        set blocked [expr {$blocked + $by2 - $by1}]
+      }
+    }
+    set worst_line [expr {max($worst_line, $blocked)}]
+  }
+  foreach box $macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 < $x1 && $x1 - $dirty_channel < $bx2 && $by1 < $y2 && $y1 < $by2} {
       set ok 0
-      lappend details "masks [expr {$slot - 1}] and $slot do not face an $dirty_channel um channel"
+      lappend details "mask $slot has a macro within $dirty_channel um west of its pins"
     }
-  }
-  set crossing 0
-  foreach other $boxes {
-    if {[lindex $other 0] < $x2 && $x1 < [lindex $other 2]} {
-      incr crossing
-    }
-  }
-  if {$crossing > 2} {
-    set ok 0
-    lappend details "a north-south line through mask $slot crosses $crossing masks"
   }
 }
-result $ok "dirty mask columns" [expr {$ok ? [format "two columns of MY/R0 pairs facing %.1f um channels, centres east of %.1f um, at most two masks on any north-south line" $dirty_channel [expr {$core_lx + 2.0 * $core_width / 3}]] : [lrange $details 0 3]}]
+set bank_height [to_um [[[lindex $banks 0] getMaster] getHeight]]
+set mask_height [to_um [[[lindex $masks 0] getMaster] getHeight]]
+set allowed [expr {2 * $bank_height + $mask_height}]
+if {$worst_line > $allowed + 0.01} {
+  set ok 0
+  lappend details [format "a north-south line through a mask crosses %.1f um of macros" $worst_line]
+}
+result $ok "dirty mask rows" [expr {$ok ? [format "R0, %.1f um from the bank rows, %.1f um free west of the pins, at most %.1f um of macros on a line through a mask (%.1f)" $dirty_row_gap $dirty_channel $worst_line $allowed] : [lrange $details 0 3]}]
 
 # Keep-outs: no logic cell within the halo of a macro
 set halo_boxes {}

@@ -27,3 +27,18 @@ foreach obstruction [[block] getObstructions] {
     break
   }
 }
+
+# Put dirty mask 5 above dirty mask 1, so that one north-south line crosses both
+set masks {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    regexp {g_mask\\?\[(\d+)} [$inst getName] -> index
+    dict set masks $index $inst
+  }
+}
+set south [dict get $masks 1]
+set north [dict get $masks 5]
+$north setPlacementStatus PLACED
+$north setLocation [lindex [$south getLocation] 0] [lindex [$north getLocation] 1]
+$north setPlacementStatus FIRM
+puts "bad case: [$north getName] moved above [$south getName]"
