@@ -133,9 +133,11 @@ module lsu_tb;
   bit              stage3 = 1'b1;
   bit              armed = 1'b0;
   bit              ports_reset_q = 1'b0;
+  bit              ports_closed = 1'b0;
   bit              logic_reset_q = 1'b0;
   int unsigned     since_release = 0;
   bit              came_up = 1'b0;
+  localparam int   UP_EDGE = 68;
   int unsigned     resets_seen = 0;
   longint unsigned up_cycle = 0;
   bit              offered_at_up = 1'b0;
@@ -268,18 +270,30 @@ module lsu_tb;
     hold_data_known = 1'b1;
   endtask
 
-  task automatic check_return_hold();
+  // In reset the fields other than sh_ret_data go to zero, so only the data is held there.
+  task automatic check_return_hold(bit in_reset);
     if (!hold_ret_armed) begin
       return;
     end
-    if (sh_ret_kind !== hold_kind || sh_ret_last !== hold_last || sh_ret_wave !== hold_wave ||
-        sh_ret_mask !== hold_mask) begin
+    if (in_reset) begin
+      if (hold_data_known && sh_ret_data !== hold_data) begin
+        fail("sh_ret_data moved during reset");
+        hold_ret_armed = 1'b0;
+      end
+    end else if (sh_ret_kind !== hold_kind || sh_ret_last !== hold_last ||
+                 sh_ret_wave !== hold_wave || sh_ret_mask !== hold_mask) begin
       fail($sformatf("return fields moved without a beat: %s, held %s",
                      beat_text(sh_ret_kind, sh_ret_wave, sh_ret_last, sh_ret_mask),
                      beat_text(hold_kind, hold_wave, hold_last, hold_mask)));
       hold_ret_armed = 1'b0;
     end else if (hold_data_known && sh_ret_data !== hold_data) begin
-      fail("sh_ret_data moved without a beat");
+      for (int i = 0; i < LANES; i++) begin
+        if (sh_ret_data[32*i +: 32] !== hold_data[32*i +: 32]) begin
+          fail($sformatf("sh_ret_data lane %0d moved without a beat: %h, held %h", i,
+                         sh_ret_data[32*i +: 32], hold_data[32*i +: 32]));
+          break;
+        end
+      end
       hold_ret_armed = 1'b0;
     end
   endtask
@@ -399,7 +413,8 @@ module lsu_tb;
     bit logic_reset_now;
 
     // closed ports after the port flops were reset at the previous edge
-    if (ports_reset_q) begin
+    ports_closed = ports_reset_q;
+    if (ports_closed) begin
       if (!armed) begin
         $display("%s: reset has acted at cycle %0d", test_name, cycle);
       end
@@ -424,30 +439,29 @@ module lsu_tb;
       hold_last = 1'b0;
       hold_wave = '0;
       hold_mask = '0;
-      hold_data_known = 1'b0;
       hold_ret_armed = 1'b1;
       take_request_hold();
       hold_req_armed = 1'b1;
     end
 
-    // clearing after reset, then ready and link together
+    // clearing after reset, then ready and link together at r+68
     if (armed && !logic_reset_q && !came_up) begin
       since_release++;
-      if (since_release <= 63 && (sh_req_ready !== 1'b0 || l2_link_up !== 1'b0)) begin
-        fail($sformatf("ready or link up at r+%0d, before the tags were cleared",
-                       since_release + 3));
-      end
       if (sh_req_ready !== l2_link_up) begin
-        fail($sformatf("sh_req_ready %b and l2_link_up %b did not rise together", sh_req_ready,
-                       l2_link_up));
+        fail($sformatf("sh_req_ready %b and l2_link_up %b did not rise together at r+%0d",
+                       sh_req_ready, l2_link_up, since_release + 3));
       end
       if (sh_req_ready === 1'b1 && l2_link_up === 1'b1) begin
         came_up = 1'b1;
         up_cycle = cycle;
         $display("%s: ready and link up sampled at r+%0d (cycle %0d)", test_name,
                  since_release + 3, cycle);
-      end else if (since_release >= 78) begin
-        fail("sh_req_ready and l2_link_up still low at r+81");
+        if (since_release + 3 != UP_EDGE) begin
+          fail($sformatf("ready and link up at r+%0d, expected r+%0d", since_release + 3,
+                         UP_EDGE));
+        end
+      end else if (since_release + 3 >= UP_EDGE) begin
+        fail($sformatf("sh_req_ready and l2_link_up still low at r+%0d", since_release + 3));
         stop_failed("the block did not come out of reset");
       end
     end
@@ -519,19 +533,21 @@ module lsu_tb;
       end
     end
 
-    // return port
-    if (armed && !ports_reset_q) begin
+    // return port; a beat sampled at the edge that resets the port flops is still a beat
+    if (armed && ports_closed) begin
+      check_return_hold(1'b1);
+    end else if (armed) begin
       if (sh_ret_valid === 1'b1) begin
         check_beat();
       end else if (sh_ret_valid === 1'b0) begin
-        check_return_hold();
+        check_return_hold(1'b0);
       end else begin
         fail("sh_ret_valid unknown");
       end
     end
 
     // link
-    if (armed && !ports_reset_q && !logic_reset_q) begin
+    if (armed && !ports_closed) begin
       if (l2_req_valid === 1'b1) begin
         if (l2_link_up !== 1'b1) begin
           fail("l2_req_valid while l2_link_up is low");
@@ -855,6 +871,7 @@ module lsu_tb;
   // The beats of the last instruction sent must come at n+expected, n+expected+1 and on.
   task automatic latency_case(string name, instruction_t instr, int expected, ref int worst);
     int unsigned     index;
+    int unsigned     beats;
     longint unsigned start;
     beat_cycles.delete();
     log_beats = 1'b1;
@@ -863,9 +880,9 @@ module lsu_tb;
     log_beats = 1'b0;
     index = model.instruction_count;
     start = accept_cycle[index];
-    if (beat_cycles.size() != model.lines.size()) begin
-      fail($sformatf("latency %s: %0d beats for %0d lines", name, beat_cycles.size(),
-                     model.lines.size()));
+    beats = (instr.op == OP_LOAD && instr.mask != '0) ? model.lines.size() : 1;
+    if (beat_cycles.size() != beats) begin
+      fail($sformatf("latency %s: %0d beats, expected %0d", name, beat_cycles.size(), beats));
       return;
     end
     foreach (beat_cycles[k]) begin
@@ -879,7 +896,7 @@ module lsu_tb;
     if (expected == 8 && int'(beat_cycles[0] - start) > worst) begin
       worst = int'(beat_cycles[0] - start);
     end
-    $display("latency: %s, %0d lines, first beat at n+%0d", name, beat_cycles.size(),
+    $display("latency: %s, %0d beats, first at n+%0d", name, beat_cycles.size(),
              beat_cycles[0] - start);
   endtask
 
@@ -926,6 +943,32 @@ module lsu_tb;
                  full_line(OP_LOAD, lines[2], 5'd6, SCOPE_WAVEFRONT), 10, worst);
 
     $display("FIGURE load_hit_latency %0d", worst);
+
+    // one-slot instructions with nothing to wait for, every wave
+    worst = 0;
+    for (int w = 0; w < WAVES; w++) begin
+      latency_case($sformatf("FENCE of wave %0d", w), sync_op(OP_FENCE, 2'(rng.range(0, 3)), 5'(w)),
+                   8, worst);
+    end
+    latency_case("RELEASE of workgroup scope", sync_op(OP_RELEASE, SCOPE_WORKGROUP, 5'd17), 8,
+                 worst);
+    latency_case("RELEASE of wavefront scope", sync_op(OP_RELEASE, SCOPE_WAVEFRONT, 5'd3), 8,
+                 worst);
+    latency_case("ACQUIRE of agent scope", sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd17), 8, worst);
+    latency_case("ACQUIRE of wavefront scope", sync_op(OP_ACQUIRE, SCOPE_WAVEFRONT, 5'd8), 8,
+                 worst);
+
+    // only the FENCE's own wave counts
+    send(full_line(OP_STORE_W, lines[0], 5'd16, SCOPE_WAVEFRONT));
+    latency_case("FENCE behind a store hit of another wave", sync_op(OP_FENCE, SCOPE_AGENT, 5'd17),
+                 8, worst);
+    send(full_line(OP_STORE_W, line_at(REGION_A + 35'h9, 44), 5'd18, SCOPE_WAVEFRONT));
+    latency_case("FENCE behind a store miss of another wave",
+                 sync_op(OP_FENCE, SCOPE_SYSTEM, 5'd17), 8, worst);
+    send(words(OP_STORE_B, lines[1], 4, 3, 5'd16, SCOPE_WAVEFRONT));
+    latency_case("RELEASE behind a partial store of another wave",
+                 sync_op(OP_RELEASE, SCOPE_WORKGROUP, 5'd17), 10, worst);
+    $display("latency: FENCE, ACQUIRE and RELEASE beats without contention at n+%0d", worst);
     end_test("latency");
   endtask
 
@@ -1446,8 +1489,35 @@ module lsu_tb;
     wait_idle();
   endtask
 
+  // Reset while load hits stream out, so the beats in flight are dropped and
+  // sh_ret_data must keep the last beat sampled before the ports closed.
+  task automatic reset_in_beats(string name);
+    logic [40:0] lines[$];
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(line_at(REGION_A + 35'h600 + 35'(k), 33 + k));
+    end
+    for (int round = 0; round < 3; round++) begin
+      int unsigned beats_before;
+      load_lines(lines, 5'd3);
+      for (int k = 0; k < 16; k++) begin
+        send(full_line(OP_LOAD, lines[k % 4], 5'(k), SCOPE_WAVEFRONT));
+      end
+      beats_before = beats_checked;
+      while (beats_checked < beats_before + 1 + 2 * round) begin
+        @(posedge clk);
+        #1ps;
+      end
+      $display("%s: reset after %0d beats of the stream, round %0d", name,
+               beats_checked - beats_before, round);
+      pulse_reset(1 + round);
+      wait_up();
+      wait_idle();
+    end
+  endtask
+
   task automatic r8_reset_edge();
     begin_test("r8_reset_edge");
+    reset_in_beats("r8_reset_edge, load stream");
     reset_in_traffic("r8_reset_edge", 5);
     plru_probe("r8_reset_edge", 0);
     close_and_check("r8_reset_edge");
