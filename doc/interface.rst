@@ -253,8 +253,10 @@ of the instruction.
 On a LOAD beat, lane i of sh_ret_data holds the aligned word at lane i's
 address for every lane in sh_ret_mask, and zero for every other lane. While
 sh_ret_valid is low, sh_ret_kind, sh_ret_last, sh_ret_wave, sh_ret_mask and
-sh_ret_data hold the values of the last beat. After reset they are zero,
-except sh_ret_data, which is unknown until the first beat.
+every lane of sh_ret_data hold the values of the last beat. A reset sets the
+first four to zero. sh_ret_data has no reset, so it keeps the data of the
+last beat through a reset, and after power-up it is unknown until the first
+beat.
 
 Timing
 ------
@@ -274,11 +276,23 @@ DATA_BANKS  Load-hit beat   Lines per cycle       Instructions per cycle
 8           n+9             1/2                   1/2 (single-line)
 =========== =============== ===================== ============================
 
-These figures hold without contention. A line is delayed by a line ahead of
-it in the same or an earlier instruction, by the two empty slots after a
-partial store line, by a FENCE or RELEASE that waits, by a miss, and by a
-full store-write buffer. A miss has no fixed latency, because it waits for
-credits and for the fill.
+An ACQUIRE that does not wrap the epoch never waits, and a FENCE or a
+RELEASE of wavefront or workgroup scope waits only while its own wave has an
+outstanding write. Otherwise each takes one slot, and its beat comes at the
+load-hit edge of the table. Writes of other waves never delay them.
+
+These figures hold without contention, which means an empty pipeline and no
+write of the instruction's wave waiting for a credit. A line is delayed by a
+line ahead of it in the same or an earlier instruction, by the two empty
+slots after a partial store line, by a FENCE or RELEASE that waits, by a
+miss, and by a store line that waits for credits. A miss has no fixed
+latency, because it waits for credits and for the fill.
+
+The two empty slots after a partial store line delay the next line by two
+cycles, whether the partial line hits or misses and whatever line it writes.
+At 16 data banks a load hit accepted at n right behind a partial store line
+accepted at n-1 returns at n+10, as does a FENCE or RELEASE of another wave
+in that place.
 
 Cache
 -----
@@ -335,9 +349,11 @@ Miss, any scope                 Write the bytes through to the L2. Nothing
                                 is allocated
 =============================== ==============================================
 
-A store's link write waits for a credit in a one-line buffer. While that
-buffer is full, the next store line that needs the link stops the lines
-behind it.
+A store's link write waits for a credit in a one-line buffer. Store lines
+stream at one a cycle while the block holds three credits or more. With
+fewer, a store line may wait until the writes ahead of it are sure of a
+credit, whether it will hit or miss, and the lines behind it wait with it.
+Lines ahead of it are not delayed.
 
 Fences, acquires and releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,17 +361,25 @@ Fences, acquires and releases
 A write of a store line is outstanding from tag compare until it is in the
 banks and dirty bits or has been sent on the link. FENCE and RELEASE, of any
 scope, wait until their own wave has no outstanding write, so their beat
-means that every earlier store of that wave is in the L1 or sent. A RELEASE
-of agent or system scope then writes back the dirty bytes of every dirty
-line, of any epoch and any wave, clears their dirty bits and returns its
-beat after the last write-back has been sent.
+means that every earlier store of that wave is in the L1 or sent. One that
+has to wait also waits for the writes of other waves ahead of it. A RELEASE
+of agent or system scope always waits for every write ahead of it, of any
+wave. It then writes back the dirty bytes of every dirty line, of any epoch
+and any wave, clears their dirty bits and returns its beat after the last
+write-back has been sent. Its beat therefore follows every request that an
+earlier instruction causes.
 
 An ACQUIRE of agent or system scope advances the current epoch by one, so
 every line filled before it misses on its next load. When the epoch is 63,
-the ACQUIRE instead writes back every dirty line, clears every valid bit and
-sets the epoch to 0, so the 64th such ACQUIRE after reset, and every 64th
-after that, empties the cache. An ACQUIRE of wavefront or workgroup scope
-changes nothing. Each ACQUIRE returns its beat once its work is done.
+the ACQUIRE instead waits for every write ahead of it as a RELEASE of agent
+scope does, writes back every dirty line, clears every valid bit and sets
+the epoch to 0, so the 64th such ACQUIRE after reset, and every 64th after
+that, empties the cache. An ACQUIRE of wavefront or workgroup scope changes
+nothing. Each ACQUIRE returns its beat once its work is done, so the beat of
+a wrap follows every request that an earlier instruction causes.
+
+The write-backs of a RELEASE or of an epoch wrap come in any order. Each
+dirty line is written back once, and all of them before the beat.
 
 Data seen by loads
 ~~~~~~~~~~~~~~~~~~
@@ -403,9 +427,10 @@ Field         Read                    Write
 ============= ======================= ========================================
 l2_req_write  0                       1
 l2_req_addr   Line address [47:7]     Line address [47:7]
-l2_req_sys    1 for a system-scope    1 for a store write or write-through of
-              load, else 0            a system-scope store, 0 for every
-                                      write-back and other store
+l2_req_sys    1 for a system-scope    1 for every write of a system-scope
+              load, else 0            store, both a store write (miss) and a
+                                      write-through (hit). 0 for every
+                                      write-back and every other store
 l2_req_wdata  Holds                   The line's bytes at their offsets
 l2_req_be     Holds                   Bit k set for every byte k to write
 ============= ======================= ========================================
@@ -424,9 +449,12 @@ Fills
 ~~~~~
 
 The L2 answers every read with one fill, l2_fill_valid high for one cycle
-with the whole line on l2_fill_data. Fills return in request order, as early
-as the edge after the read was sampled. The block always accepts a fill, and
-drops one that arrives while no read is outstanding.
+with the whole line on l2_fill_data. Fills return in request order. A read is
+outstanding from the edge after the one at which the L2 samples it, up to
+and including the edge at which its fill is sampled, so the fill can come at
+the next edge at the earliest. The block always accepts a fill, and drops
+one that is sampled while no read is outstanding, including a fill sampled
+at the same edge as the read request.
 
 Link order and the L2's obligations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,6 +466,8 @@ The L2 must meet these rules:
 - Carry out requests in the order sampled, so that a read returns every byte
   written by an earlier write.
 - Take every request, because there is no back-pressure beyond credits.
+- Grant a credit only for a request buffer that is free, one as each buffer
+  is freed, so that every request it samples finds room.
 - Never hold back more than 31 credits, and grant credits for every request
   sooner or later, without waiting for a later request.
 - Return one fill per read, in request order.
@@ -458,11 +488,12 @@ first edge at which it samples it high again.
 ============ ==================================================================
 Edge         Event
 ============ ==================================================================
-e+1, e+2     The ports still work normally
-e+2          sh_req_ready, sh_ret_valid, l2_req_valid and l2_link_up fall
+e+1, e+2     The ports still work normally, and a transfer sampled there counts
+e+2          sh_req_ready, sh_ret_valid, l2_req_valid and l2_link_up are reset,
+             and are sampled low from e+3 through r+67
 e+3          Every other flop with a reset is cleared
 r+3          The clearing of the tag rows and dirty bits starts (64 cycles)
-r+80 latest  sh_req_ready and l2_link_up rise together
+r+68         sh_req_ready and l2_link_up are sampled high, both at this edge
 ============ ==================================================================
 
 The four port flops stay low while the second or third stage is low, so even
@@ -499,15 +530,16 @@ A store miss, then a load of the     The store write is sent before the read,
 same line                            and the fill carries the stored bytes
 A FENCE behind its wave's store that The FENCE waits until the write is sent,
 waits for a credit                   and the lines behind it wait too
-RELEASE and other waves' stores      The RELEASE waits only for its own wave.
-                                     Its walk writes back every dirty byte, so
-                                     other waves' earlier stores held in the
-                                     L1 go too. A store of another wave still
-                                     waiting for a credit is sent ahead of the
-                                     walk, but may still be waiting when the
-                                     beat returns. Stores accepted after the
-                                     RELEASE are not written back by it
-Order of a RELEASE's write-backs     Free. Each dirty line is written once
+RELEASE and other waves' stores      A RELEASE of wavefront or workgroup
+                                     scope waits only while its own wave has
+                                     an outstanding write. A RELEASE of agent
+                                     or system scope sends every earlier write
+                                     of any wave before its beat, whether held
+                                     in the L1 or waiting for a credit. Stores
+                                     accepted after the RELEASE are not written
+                                     back by it
+Order of write-backs of a RELEASE    Any order, as under Fences, acquires and
+or an epoch wrap                     releases
 ACQUIRE between a store and a load   The load misses on the stale line, whose
 of one word                          dirty bytes are written back before the
                                      read, so the load returns the stored bytes
@@ -522,9 +554,10 @@ Epoch wrap                           As under Fences, acquires and releases.
                                      Lines behind the ACQUIRE wait for the
                                      whole sweep
 Credits at zero                      Requests wait. A load miss stops the
-                                     lines behind it, a second store write
-                                     stops them once the buffer is full, and
-                                     sh_req_ready falls when the queue fills
+                                     lines behind it, store lines wait as
+                                     under Stores, and sh_req_ready falls when
+                                     the queue fills
+Fill at the edge of its own read     Dropped, as under Fills
 Fill during or after reset           Dropped, as under Reset
 Empty lane mask                      As under Coalescing
 WRITE_THROUGH changed in mid-traffic Stores accepted before the CONFIG use the
