@@ -17,6 +17,8 @@ package lsu_ref_model_pkg;
     logic [31:0] mask;
   } line_t;
 
+  // after_all marks the beat of a wide RELEASE or an epoch wrap, which every
+  // request of an earlier instruction must precede.
   typedef struct {
     logic [1:0]    kind;
     logic [4:0]    wave;
@@ -25,6 +27,7 @@ package lsu_ref_model_pkg;
     logic [1023:0] data;
     int unsigned   instruction;
     bit            first;
+    bit            after_all;
   } beat_t;
 
   // A nonzero group marks requests that may arrive in any order among themselves,
@@ -349,6 +352,7 @@ package lsu_ref_model_pkg;
       beat.data = bits;
       beat.instruction = instruction_count;
       beat.first = first;
+      beat.after_all = 1'b0;
       beats.push_back(beat);
     endfunction
 
@@ -470,8 +474,10 @@ package lsu_ref_model_pkg;
     // Take one accepted instruction: its lines, beats and L2 requests.
     function void accept(instruction_t instr);
       bit wide_scope;
+      bit wrap;
       instruction_count++;
       lines.delete();
+      wrap = 1'b0;
       wide_scope = (instr.scope == SCOPE_AGENT || instr.scope == SCOPE_SYSTEM);
       case (instr.op)
         OP_LOAD: begin
@@ -496,6 +502,7 @@ package lsu_ref_model_pkg;
         OP_ACQUIRE: begin
           if (wide_scope) begin
             if (epoch == 6'd63) begin
+              wrap = 1'b1;
               write_back_all(instr);
               for (int s = 0; s < SETS; s++) begin
                 for (int w = 0; w < WAYS; w++) begin
@@ -509,12 +516,14 @@ package lsu_ref_model_pkg;
             end
           end
           push_beat(RET_ACQUIRE, instr, 1'b1, '0, '0, 1'b1);
+          beats[$].after_all = wrap;
         end
         OP_RELEASE: begin
           if (wide_scope) begin
             write_back_all(instr);
           end
           push_beat(RET_RELEASE, instr, 1'b1, '0, '0, 1'b1);
+          beats[$].after_all = wide_scope;
         end
         OP_CONFIG: begin
           if (instr.mask[0] && lane_addr(instr, 0)[7:2] == CFG_CTRL) begin

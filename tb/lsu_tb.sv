@@ -248,11 +248,13 @@ module lsu_tb;
       end
     end
 
-    // A FENCE or RELEASE beat means that its wave's earlier writes were sent, and
-    // a RELEASE or ACQUIRE beat that its own write-backs were sent.
+    // A FENCE or RELEASE beat means that its wave's earlier writes were sent, a
+    // RELEASE or ACQUIRE beat that its own write-backs were sent, and the beat of
+    // a wide RELEASE or a wrap that every earlier request was sent.
     if (expected.kind != RET_LOAD) begin
       foreach (model.requests[k]) begin
         if (model.requests[k].instruction == expected.instruction ||
+            (expected.after_all && model.requests[k].instruction < expected.instruction) ||
             (expected.kind != RET_ACQUIRE && model.requests[k].wave == expected.wave &&
              model.requests[k].instruction < expected.instruction)) begin
           fail($sformatf("completion of instruction %0d (wave %0d) before its request to line %h was sent",
