@@ -68,7 +68,7 @@ place: $(RESULTS_DIR)/3_place.odb
 
 # Clock tree
 $(RESULTS_DIR)/cts.hash: FORCE $(RESULTS_DIR)/3_place.odb
-	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/place.hash)" flow/4_cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl $(FLOW_COMMON)
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/place.hash)" flow/4_cts.tcl flow/clock_gates.tcl flow/scan_reorder.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.hash
 	$(call run_stage,4_cts)

@@ -12,6 +12,9 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/spares.tcl
 
+# Buffer the outputs, so that no register drives a port straight
+buffer_ports -outputs -buffer_cell $port_buffer
+
 # Repair slew, load and setup
 estimate_parasitics -placement
 repair_design {*}$repair_design_args

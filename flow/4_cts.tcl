@@ -21,10 +21,45 @@ foreach inst [[block] getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins held back"
 
+source flow/clock_gates.tcl
+
 # Build the tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable {*}$cts_args
 run_hook cts
+
+# Drive the clock mux straight from the first buffer after the clock port. The
+# tree builder puts a leaf buffer in front of each of the two mux pins that clk
+# reaches, a stage that only adds insertion delay.
+set clock_port_buffer [[lindex [[[[block] findBTerm clk] getNet] getITerms] 0] getInst]
+set trunk [[$clock_port_buffer findITerm Y] getNet]
+foreach iterm [$trunk getITerms] {
+  set buffer [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$buffer findITerm Y] getNet]
+  set loads {}
+  set mux_only 1
+  foreach load [$leaf getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+      if {[regexp {^(BUF|INV|SDF|ICG)} [[[$load getInst] getMaster] getName]]} {
+        set mux_only 0
+      }
+    }
+  }
+  if {!$mux_only || [llength $loads] == 0} {
+    continue
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $trunk
+  }
+  puts "cts: [$buffer getName] taken out before [[[lindex $loads 0] getInst] getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+}
 
 # Give each macro a clock buffer of its own beside its clock pins, as a sibling
 # of the nearest leaf of the register tree, so that the macro is clocked with the
@@ -141,7 +176,34 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -max_buffer_percent $hold_buffer_percent
+
+# Free the delay cells for hold repair alone. The platform bars every xp size
+# for pin access, but one HB4xp67 holds an input as long as three BUFx2.
+set delay_cells [get_lib_cells $hold_delay_cells]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $delay_cells
+
+# Buffer the ports that hold repair and the scan order left bare, so that every
+# port meets a buffer
+set bare_ports 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    incr bare_ports
+  }
+}
+puts "cts: $bare_ports bare ports buffered"
 detailed_placement
 check_placement
 

@@ -103,13 +103,18 @@ set spare_cells {
   BUFx2_ASAP7_75t_L 2
 }
 set spare_offset 6.0
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_ports {clk scan_clk}
 
 # Clock tree
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_max_skew 30
 set cts_args {}
+set clock_gate_master ICGx1_ASAP7_75t_L
+set clock_gate_cluster 256
 set hold_margin 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
 # Routing. Detailed routing starts only within route_wns_limit of the clock on
