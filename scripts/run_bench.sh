@@ -19,7 +19,7 @@ else
   mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
 fi
 
-logs=build/tb/logs
+logs=${BENCH_BUILD:-build/tb}/logs
 mkdir -p "$logs"
 make_bench=(make --no-print-directory -f tb/bench.mk -f tools/sim.mk)
 simulators=()
