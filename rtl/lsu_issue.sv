@@ -26,11 +26,10 @@ module lsu_issue
   input  logic          gap_hold,
   input  logic          held_stop,
   input  logic          miss_busy,
-  input  logic          store_gate,
+  input  logic          store_hold,
 
   // entry to tag read
   output logic          issue,
-  output logic          issue_store,
   output logic          issue_store_line,
   output logic          tag_read,
   output logic [5:0]    tag_set,
@@ -75,7 +74,6 @@ module lsu_issue
   logic [159:0]  replay_lane_word;
   logic [127:0]  replay_lane_be;
   logic [1023:0] replay_lane_data;
-  logic          replay_store;
   logic          replay_pending;
 
   // line stopped at tag compare
@@ -88,7 +86,6 @@ module lsu_issue
 
   logic          cmp_may_hold;
 
-  logic          line_store;
   logic          bank_turn;
   logic          can_issue;
   logic          from_held;
@@ -113,11 +110,10 @@ module lsu_issue
   logic          held_capture;
 
   // choose the source of the next issue
-  assign line_store = (line_op == OP_STORE_B) || (line_op == OP_STORE_H) || (line_op == OP_STORE_W);
-  assign can_issue = !squash && !gap_hold && !bank_turn && !miss_busy;
+  assign can_issue = !squash && !gap_hold && !bank_turn && !miss_busy && !store_hold;
   assign from_held = can_issue && held_pending;
-  assign from_replay = can_issue && !held_pending && replay_pending && !(store_gate && replay_store);
-  assign from_line = can_issue && !held_pending && !replay_pending && line_valid && !(store_gate && line_store);
+  assign from_replay = can_issue && !held_pending && replay_pending;
+  assign from_line = can_issue && !held_pending && !replay_pending && line_valid;
   assign issue = from_held || from_replay || from_line;
   assign line_hold = line_valid && !from_line;
 
@@ -158,7 +154,6 @@ module lsu_issue
   assign next_nonzero = |next_lane_mask;
 
   // read the tag row only for lines with lanes
-  assign issue_store = issue && next_store;
   assign tag_read = issue && (next_load || next_store) && next_nonzero;
   assign issue_store_line = issue && next_store && next_nonzero;
   assign tag_set = next_addr[5:0];
@@ -200,7 +195,6 @@ module lsu_issue
     replay_lane_word <= line_lane_word;
     replay_lane_be <= line_lane_be;
     replay_lane_data <= line_lane_data;
-    replay_store <= line_store;
   end
 
   // register the line entering tag compare

@@ -16,7 +16,7 @@ module lsu_scoreboard
 );
 
   // A wave has at most a handful of writes between tag compare and the link,
-  // because the store gate holds stores back, so four bits cannot overflow.
+  // because no more than two wait for a credit, so four bits cannot overflow.
   logic [3:0] count [WAVES];
 
   always_ff @(posedge clk) begin

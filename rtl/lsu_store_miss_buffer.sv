@@ -9,7 +9,6 @@ module lsu_store_miss_buffer (
   input  logic [40:0]   store_addr,
   input  logic [1:0]    store_scope,
   input  logic [4:0]    store_wave,
-  input  logic          issue_store,
 
   // store bytes held beside the banks
   input  logic [1023:0] store_data,
@@ -25,7 +24,8 @@ module lsu_store_miss_buffer (
   output logic [127:0]  send_be,
 
   output logic          busy,
-  output logic          store_gate
+  output logic          no_room,
+  output logic          store_hold
 );
 
   logic          pending;
@@ -33,31 +33,36 @@ module lsu_store_miss_buffer (
   logic          pending_sys;
   logic [4:0]    pending_wave;
   logic          full;
+  logic          move;
   logic          buffer_clk;
-  logic [2:0]    in_flight;
 
-  // note the store one cycle behind tag compare, while its bytes settle
+  // send the buffered line when a credit is free
+  assign send = full && (credits != '0);
+  assign move = pending && (!full || send);
+
+  // A pending store that finds the buffer full and unsent stays where it is,
+  // with its bytes in the store registers beside the banks. Issue is closed
+  // meanwhile, so no later store overwrites them.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       pending <= 1'b0;
     end else begin
-      pending <= store_link;
+      pending <= store_link || (pending && !move);
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_addr <= store_addr;
-    pending_sys <= store_scope == 2'd3;
-    pending_wave <= store_wave;
+    if (!pending || move) begin
+      pending_addr <= store_addr;
+      pending_sys <= store_scope == 2'd3;
+      pending_wave <= store_wave;
+    end
   end
-
-  // send the buffered line when a credit is free
-  assign send = full && (credits != '0);
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       full <= 1'b0;
-    end else if (pending) begin
+    end else if (move) begin
       full <= 1'b1;
     end else if (send) begin
       full <= 1'b0;
@@ -66,7 +71,7 @@ module lsu_store_miss_buffer (
 
   lsu_clock_gate u_buffer_gate (
     .clk_in(clk),
-    .enable(pending),
+    .enable(move),
     .test_enable(scan_en),
     .clk_out(buffer_clk)
   );
@@ -81,15 +86,16 @@ module lsu_store_miss_buffer (
 
   assign busy = full || pending;
 
-  // A store may enter tag read only if every link-bound line ahead of it, one
-  // leaving per edge at the earliest, finds a credit that is already counted.
-  assign in_flight = {2'b0, full} + {2'b0, pending} + {2'b0, store_link} + {2'b0, issue_store};
+  // A link-bound store at tag compare is sure to move on only if every write
+  // ahead of it already has its credit. Otherwise it stops the lines behind it.
+  assign no_room = {1'b0, credits} < ({5'b0, full} + {5'b0, pending});
 
+  // keep issue closed while a stopped store waits to enter the buffer
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      store_gate <= 1'b0;
+      store_hold <= 1'b0;
     end else begin
-      store_gate <= {2'b0, credits} < {4'b0, in_flight};
+      store_hold <= (store_link && no_room) || (store_hold && pending && !move);
     end
   end
 

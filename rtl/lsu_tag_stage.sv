@@ -25,6 +25,7 @@ module lsu_tag_stage
   input  logic          line_full,
   input  logic [31:0]   wave_busy,
   input  logic          write_through,
+  input  logic          no_room,
 
   // miss unit access to the tag macro
   input  logic          fill_read,
@@ -84,6 +85,7 @@ module lsu_tag_stage
   logic         fence_wait;
   logic         release_walk;
   logic         epoch_wrap;
+  logic         store_wait;
   logic         stop;
 
   logic         lru_update;
@@ -166,6 +168,7 @@ module lsu_tag_stage
   assign fence_wait = active && (cmp_fence || cmp_release) && !cmp_done && wave_wait;
   assign release_walk = active && cmp_release && cmp_agent && !cmp_done;
   assign epoch_wrap = active && cmp_acquire && cmp_agent && !cmp_done && (epoch == 6'd63);
+  assign store_wait = store_link && no_room;
   assign stop = load_miss || fence_wait || release_walk || epoch_wrap;
 
   always_ff @(posedge clk) begin
@@ -176,7 +179,7 @@ module lsu_tag_stage
       hit_local <= 1'b0;
       lru_update <= 1'b0;
     end else begin
-      squash <= stop || partial;
+      squash <= stop || partial || store_wait;
       held_stop <= stop;
       hit_partial <= bank_store && store_hit && !line_full;
       hit_local <= bank_store && store_hit && !write_through && !cmp_agent;

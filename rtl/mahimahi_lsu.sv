@@ -139,9 +139,8 @@ module mahimahi_lsu #(
   logic          gap_hold;
   logic          held_stop;
   logic          miss_busy;
-  logic          store_gate;
+  logic          store_hold;
   logic          issue;
-  logic          issue_store;
   logic          issue_store_line;
   logic          tag_read;
   logic [5:0]    tag_set;
@@ -192,9 +191,8 @@ module mahimahi_lsu #(
     .gap_hold(gap_hold),
     .held_stop(held_stop),
     .miss_busy(miss_busy),
-    .store_gate(store_gate),
+    .store_hold(store_hold),
     .issue(issue),
-    .issue_store(issue_store),
     .issue_store_line(issue_store_line),
     .tag_read(tag_read),
     .tag_set(tag_set),
@@ -258,6 +256,7 @@ module mahimahi_lsu #(
 
   // tag stage
   logic [31:0]   wave_busy;
+  logic          no_room;
   logic          miss_tag_read;
   logic          miss_tag_fill;
   logic          miss_tag_clear;
@@ -298,6 +297,7 @@ module mahimahi_lsu #(
     .line_full(line_full),
     .wave_busy(wave_busy),
     .write_through(write_through),
+    .no_room(no_room),
     .fill_read(miss_tag_read),
     .fill_write(miss_tag_fill),
     .clear_write(miss_tag_clear),
@@ -440,7 +440,6 @@ module mahimahi_lsu #(
     .store_addr(cmp_addr),
     .store_scope(cmp_scope),
     .store_wave(cmp_wave),
-    .issue_store(issue_store),
     .store_data(store_data),
     .store_be(store_be),
     .credits(credits),
@@ -451,7 +450,8 @@ module mahimahi_lsu #(
     .send_data(store_send_data),
     .send_be(store_send_be),
     .busy(store_busy),
-    .store_gate(store_gate)
+    .no_room(no_room),
+    .store_hold(store_hold)
   );
 
   // outstanding writes
