@@ -84,9 +84,9 @@ When the coalescer line is not issued in a cycle, line_hold keeps it and the
 loop state in place. When the replay copy or the held line is issued, the
 store crossbar takes its lane fields from the replay copy.
 
-A store never stops at tag compare. The two cases where a store must wait
-are handled at issue (the store gate) and by squashing the line behind it
-(the partial-store gap).
+A store never stops itself at tag compare. When it has to wait, it finishes
+its compare and squashes the line behind it instead, either for the
+partial-store gap or because the store-miss buffer cannot take it yet.
 
 Stops
 -----
@@ -109,6 +109,8 @@ ACQUIRE at epoch   the ACQUIRE           Miss unit writes back every dirty line,
 63, agent or                             every valid bit, sets the epoch to 0, then the
 system scope                             ACQUIRE replays
 Partial store      none                  One cycle of squash, then the next line issues
+Link-bound store   none                  One cycle of squash, then issue stays closed
+without credit                           until the store has entered the buffer
 ================== ===================== ==================================================
 
 A line replayed from the held line carries a done flag. A replayed FENCE,
@@ -128,7 +130,8 @@ state (not IDLE)   lsu_miss_unit         The miss unit owns the tag macro, the b
                                          dirty masks and the link. Nothing is issued
 held_pending       lsu_issue             The held line is issued next
 replay_pending     lsu_issue             The replay copy is issued next
-store_gate         lsu_store_miss_buffer A store line may not be issued in this cycle
+store_hold         lsu_store_miss_buffer A stopped store still waits to enter the
+                                         buffer. Nothing is issued
 ================== ===================== ==================================================
 
 Because every line behind a miss-unit sequence reads its tag row again when
@@ -151,20 +154,34 @@ Stores and the link
 -------------------
 
 A store line that misses, or hits at agent or system scope or with CTRL bit 0
-set, needs the link. It is marked pending at n+3 and moves from the store
-registers beside the banks into the one-line store-miss buffer at n+4. The
-buffer sends it as soon as the credit counter is above zero.
+set, needs the link. Its bytes go into the store registers beside the banks
+at n+3, where it is marked pending, and it moves into the one-line store-miss
+buffer at the first edge at which the buffer is empty or sends. The buffer
+sends as soon as the credit counter is above zero. A store that stays in the
+cache never waits for the link, so local stores stream at one line a cycle
+with no credit at all, also while the buffer holds a line.
 
-The store gate keeps the buffer from ever being overwritten. It is computed
-one cycle ahead, from the credit counter and the lines that could still
-reach the link first, and a store line is issued only if
+During the compare of a link-bound store the tag stage checks that every
+write ahead of it already has a credit:
 
-   credits >= full + pending + link store in tag compare + store issued at this edge
+   credits >= full + pending
 
-where each term on the right is 0 or 1. With three or more credits the gate
-never closes, so stores stream at one line a cycle. With fewer credits, a
-store line waits in the coalescer register, and the lines behind it wait too.
-Loads ahead of it are not delayed.
+where full and pending are 0 or 1. If the check fails, the store still
+completes. Its bank write, scoreboard count and pending mark stand, but it
+stops the lines behind it in the same way as a partial store. The line in tag
+read is squashed and replayed, and store_hold keeps issue closed until the
+store has moved from the store registers into the buffer. No other store can
+reach tag compare and overwrite those registers while it waits. Lines ahead
+of the store are never delayed.
+
+The check needs only flops and store_link, and it feeds only the squash and
+store_hold flops, so the path from the tag macro to the bank enables is
+unchanged. Issue no longer looks at the opcode of the coalesced line, which
+takes one term out of the leader loop's path through line_hold.
+
+A burst of link-bound stores streams at one line a cycle while the counter
+is at two or more at every compare. Starting from k credits with none
+returned, k + 1 link-bound stores pass before one stops the lines behind it.
 
 The miss unit uses the link only after the buffer and the pending store are
 empty, so every store write reaches the link ahead of the miss unit's
@@ -266,23 +283,34 @@ What was run
 ------------
 
 The RTL passes Verilator lint with every warning enabled at both bank counts,
-apart from the scan inputs, which are stitched after placement. Every run of
-the project testbench passes in the simulator and in Verilator, with a line
-rate of 1.0 and a load-hit latency of 8. Synthesis at the slow corner gives
-these sizes, and its estimate of the layout meets the clock at both bank
-counts.
+apart from the scan inputs, which are stitched after placement, and the
+unused constants of lsu_pkg. Every run of the project testbench passes in the
+simulator and in Verilator, with a line rate of 1.0 and a load-hit latency of
+8, and together the runs reach 99.7% of the RTL's lines and 99.2% of its
+branches. Synthesis at the slow corner gives these sizes, and its estimate of
+the layout meets the clock at both bank counts. The first row of each bank
+count is the RTL with the earlier store gate at issue, synthesized with the
+same script.
 
-========== ======= ========= ================================================
-DATA_BANKS Cells   Registers Tightest path in the estimate
-========== ======= ========= ================================================
-16         93,114  20,018    coalescer loop into the queue read pointer, 3 ps
-                             to spare, and the store crossbar's full-line flag
-                             to the bank write enables, 3 ps
-8          94,471  20,295    input queue read pointer, 1 ps to spare
-========== ======= ========= ================================================
+========== ============ ======= ========= ======================================
+DATA_BANKS Store rule   Cells   Registers Tightest path in the estimate
+========== ============ ======= ========= ======================================
+16         issue gate   91,573  21,010    input queue read pointer, 14 ps
+16         compare stop 91,792  21,009    input queue read pointer, 20 ps
+8          issue gate   91,949  21,303    input queue read pointer, 7 ps
+8          compare stop 91,985  21,302    input queue read pointer, 3 ps
+========== ============ ======= ========= ======================================
+
+Moving the store rule from issue to tag compare changed these figures. Local
+store hits with the credit counter at zero now stream at one line a cycle,
+where the gate at issue let through one line every second cycle and dropped
+sh_req_ready. The number of credits at which link-bound stores stream fell
+from the three stated for the gate, which was not enough for four such
+stores back to back, to two at every compare.
 
 At 8 banks the testbench can only be run with its parameter overridden outside
-design.json. Its random, reset and directed runs then pass, and its latency
-and workload runs fail only on the figures for 16 banks (it measured a
-load-hit latency of 10 for its worst case and a line rate of 0.50). No
-placement or routing of this RTL has been run.
+design.json. With the gate at issue, its random, reset and directed runs then
+passed, and its latency and workload runs failed only on the figures for 16
+banks (it measured a load-hit latency of 10 for its worst case and a line
+rate of 0.50). It has not been run at 8 banks with the stop at tag compare.
+No placement or routing of this RTL has been run.
