@@ -78,7 +78,7 @@ coalescer, lane data and byte enables included, because the store crossbar
 needs them again. It is loaded at every issue from the coalescer. The held
 line keeps only what a stopped line needs (no lane data or byte enables),
 because only loads and the three ordering instructions stop at tag compare.
-Together they hold 1,645 flops.
+Together they hold 1,644 flops.
 
 When the coalescer line is not issued in a cycle, line_hold keeps it and the
 loop state in place. When the replay copy or the held line is issued, the
