@@ -86,7 +86,10 @@ scan_out       out   16    Scan chain outputs, on scan_clk
 ============== ===== ===== =====================================================
 
 In functional operation you must hold test_mode and scan_en low. After any
-scan operation the state is undefined, and you must reset the block.
+scan operation the state is undefined, and you must reset the block. With
+test_mode high and scan_en low the block works as in functional operation,
+but every flop and macro takes its edges from scan_clk, so the edges counted
+under Reset and Timing are then edges of scan_clk.
 
 Instructions
 ------------
