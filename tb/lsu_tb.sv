@@ -98,6 +98,7 @@ module lsu_tb;
   lsu_ref_model    model = new();
   lsu_random       rng = new(64'd1);
   lsu_random       junk_rng = new(64'd99);
+  lsu_random       bubble_rng = new(64'd7);
   string           test_name = "workload";
   int unsigned     seed = 1;
   longint unsigned cycle = 0;
@@ -105,6 +106,7 @@ module lsu_tb;
   int unsigned     errors = 0;
   bit              verbose = 1'b0;
   bit              stopped = 1'b0;
+  bit              checks_paused = 1'b0;
   int unsigned     random_count = 4500;
 
   // driver
@@ -410,6 +412,23 @@ module lsu_tb;
   //--------------------------------------------------------------------------
   // reset edges from the synchronizer
 
+  task automatic check_reset_values();
+    if (sh_ret_kind !== '0 || sh_ret_last !== 1'b0 || sh_ret_wave !== '0 ||
+        sh_ret_mask !== '0) begin
+      fail("return fields not zero after reset");
+    end
+    if (l2_req_addr !== '0 || l2_req_write !== 1'b0 || l2_req_sys !== 1'b0) begin
+      fail("l2_req_addr, l2_req_write or l2_req_sys not zero after reset");
+    end
+    hold_kind = '0;
+    hold_last = 1'b0;
+    hold_wave = '0;
+    hold_mask = '0;
+    hold_ret_armed = 1'b1;
+    take_request_hold();
+    hold_req_armed = 1'b1;
+  endtask
+
   task automatic track_reset();
     bit ports_reset_now;
     bit logic_reset_now;
@@ -430,20 +449,7 @@ module lsu_tb;
 
     // reset values after the logic was reset at the previous edge
     if (logic_reset_q) begin
-      if (sh_ret_kind !== '0 || sh_ret_last !== 1'b0 || sh_ret_wave !== '0 ||
-          sh_ret_mask !== '0) begin
-        fail("return fields not zero after reset");
-      end
-      if (l2_req_addr !== '0 || l2_req_write !== 1'b0 || l2_req_sys !== 1'b0) begin
-        fail("l2_req_addr, l2_req_write or l2_req_sys not zero after reset");
-      end
-      hold_kind = '0;
-      hold_last = 1'b0;
-      hold_wave = '0;
-      hold_mask = '0;
-      hold_ret_armed = 1'b1;
-      take_request_hold();
-      hold_req_armed = 1'b1;
+      check_reset_values();
     end
 
     // clearing after reset, then ready and link together at r+68
@@ -488,9 +494,8 @@ module lsu_tb;
   //--------------------------------------------------------------------------
   // the edge: sample, check, decide the next drive
 
-  always @(posedge clk) begin
+  task automatic check_edge();
     bit was_accepted;
-    cycle++;
     track_reset();
 
     // a reset has dropped whatever was in flight
@@ -598,9 +603,17 @@ module lsu_tb;
 
     // next offer; an offer not yet taken may be withdrawn
     valid_next = 1'b0;
-    if (armed && send_queue.size() > 0 && !(bubble_percent > 0 && rng.chance(bubble_percent))) begin
+    if (armed && send_queue.size() > 0 &&
+        !(bubble_percent > 0 && bubble_rng.chance(bubble_percent))) begin
       valid_next = 1'b1;
       offer_next = send_queue[0];
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!checks_paused) begin
+      check_edge();
     end
   end
 
@@ -1535,6 +1548,49 @@ module lsu_tb;
     end_test("r8_reset_edge");
   endtask
 
+  // With test_mode high every flop runs on scan_clk, so the clearing after a
+  // reset counts scan_clk edges. The edge checks follow clk, so they pause
+  // until a reset on clk brings them back in step.
+  task automatic case_test_mode_clock();
+    begin_test("case_test_mode_clock");
+    wait_idle();
+    checks_paused = 1'b1;
+
+    // switch while both clocks are low
+    @(negedge scan_clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+
+    // reset across three scan_clk edges
+    rst_n = 1'b0;
+    repeat (3) @(negedge scan_clk);
+    rst_n = 1'b1;
+
+    // r is the next scan_clk edge
+    for (int k = 0; k <= UP_EDGE; k++) begin
+      @(posedge scan_clk);
+      if (k < UP_EDGE && (sh_req_ready !== 1'b0 || l2_link_up !== 1'b0)) begin
+        fail($sformatf("case_test_mode_clock: ready or link up at scan_clk edge r+%0d", k));
+        break;
+      end
+      if (k == UP_EDGE && (sh_req_ready !== 1'b1 || l2_link_up !== 1'b1)) begin
+        fail($sformatf("case_test_mode_clock: ready %b and link up %b at scan_clk edge r+%0d",
+                       sh_req_ready, l2_link_up, k));
+      end
+    end
+    $display("case_test_mode_clock: ready and link up at scan_clk edge r+%0d", UP_EDGE);
+
+    // back to clk, with the reset values that the checks expect
+    @(negedge scan_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    check_reset_values();
+    checks_paused = 1'b0;
+    pulse_reset(3);
+    wait_up();
+    end_test("case_test_mode_clock");
+  endtask
+
   task automatic r4_empty_mask();
     logic [40:0]  present;
     instruction_t instr;
@@ -1751,6 +1807,64 @@ module lsu_tb;
     end
     send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd27));
     end_test("case_every_set");
+  endtask
+
+  function automatic bit set_current(int set);
+    for (int w = 0; w < WAYS; w++) begin
+      if (!model.valid[set][w] || model.line_epoch[set][w] != model.epoch) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Each tree bit of every set is set both ways by a load, then a store to
+  // another way and a load in the other half, and a miss follows. Stores must
+  // leave the tree alone. Every way is dirty first, so the victim shows in the
+  // address of its write-back.
+  task automatic case_plru_every_set();
+    int unsigned fresh;
+    int          touches[4][3];
+    begin_test("case_plru_every_set");
+    touches = '{'{0, 1, 2}, '{1, 0, 3}, '{2, 3, 0}, '{3, 2, 1}};
+    fresh = 0;
+    send(config_ctrl(1'b0, 1'b1));
+    for (int set = 0; set < SETS; set++) begin
+
+      // fill every way with a line of the current epoch
+      for (int round = 0; !set_current(set); round++) begin
+        if (round == 8) begin
+          fail($sformatf("case_plru_every_set: set %0d not filled after %0d rounds", set, round));
+          break;
+        end
+        for (int t = 0; t < 4; t++) begin
+          send(full_line(OP_LOAD, line_at(REGION_A + 35'h700 + 35'(fresh + t), set), 5'(set),
+                         SCOPE_WAVEFRONT));
+        end
+        fresh += 4;
+        wait_queue(0);
+      end
+
+      foreach (touches[k]) begin
+        logic [40:0] way_line[WAYS];
+        wait_queue(0);
+        for (int w = 0; w < WAYS; w++) begin
+          way_line[w] = line_at(model.tag[set][w], set);
+          send(words(OP_STORE_W, way_line[w], 4 * k + w, 1, 5'(set), SCOPE_WAVEFRONT));
+        end
+        send(full_line(OP_LOAD, way_line[touches[k][0]], 5'(set), SCOPE_WAVEFRONT));
+        send(words(OP_STORE_B, way_line[touches[k][1]], 20 + k, 2, 5'(set), SCOPE_WAVEFRONT));
+        send(full_line(OP_LOAD, way_line[touches[k][2]], 5'(set), SCOPE_WAVEFRONT));
+        send(full_line(OP_LOAD, line_at(REGION_A + 35'h700 + 35'(fresh), set), 5'(set),
+                       SCOPE_WAVEFRONT));
+        fresh++;
+      end
+      if (set % 16 == 15) begin
+        $display("case_plru_every_set: sets up to %0d sent, %0d pseudo-LRU victims so far", set,
+                 model.lru_victims);
+      end
+    end
+    end_test("case_plru_every_set");
   endtask
 
   // worked coalescing example, lane 6 inactive
@@ -1998,6 +2112,7 @@ module lsu_tb;
       "reset_mid": begin
         r8_reset_edge();
         r6_reset_read_outstanding();
+        case_test_mode_clock();
       end
       "hazards": begin
         r1_stale_row();
@@ -2014,6 +2129,7 @@ module lsu_tb;
         case_byte_collision();
         case_coalescer_example();
         case_every_set();
+        case_plru_every_set();
       end
       "r1_stale_row":              r1_stale_row();
       "r2_held_store":             r2_held_store();
@@ -2029,6 +2145,7 @@ module lsu_tb;
       "case_store_then_evict":     case_store_then_evict();
       "case_coalescer_example":    case_coalescer_example();
       "case_fill_with_read":       case_fill_with_read();
+      "case_test_mode_clock":      case_test_mode_clock();
       "protocol": begin
         protocol_gap_reissue();
         protocol_r1_release();
@@ -2040,6 +2157,7 @@ module lsu_tb;
         protocol_r7_write_through();
       end
       "case_every_set":            case_every_set();
+      "case_plru_every_set":       case_plru_every_set();
       default: begin
         fail($sformatf("unknown test %s", name));
         stop_failed("no such test");
@@ -2064,7 +2182,10 @@ module lsu_tb;
     if ($test$plusargs("verbose")) begin
       verbose = 1'b1;
     end
+    // The edge process draws its bubbles from a generator of its own, so the
+    // instruction stream of a seed does not depend on the order of processes.
     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    bubble_rng = new(64'(seed) * 64'd104729 + 64'd5);
     u_l2.reseed(64'(seed) * 64'd7919 + 64'd17);
     $display("%s: seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
 
