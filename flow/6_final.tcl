@@ -14,12 +14,17 @@ save_stage 6_final 1
 
 # Time the routed layout on extracted parasitics, after the database is written.
 # Extraction refuses a layout with shorts, and the stage then says so and goes
-# on to the GDS, so that the layout can still be inspected.
+# on to the GDS, so that the layout can still be inspected. The timer sees the
+# extracted wires only once the SPEF is read back, once for each corner.
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   set report [open $results_dir/reports/6_final.rpt w]
   puts $report "routed timing not extracted: $message"
   close $report
   puts "final: routed timing not extracted: $message"
 } else {
+  write_spef $results_dir/6_final.spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $results_dir/6_final.spef
+  }
   report_stage 6_final
 }

@@ -12,8 +12,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Hide the supply nets, rows and fill so that macros, cells, pins and the M7 bands stand out
-foreach control {"Nets/Power" "Nets/Ground" "Rows" "Instances/Physical/*" "Misc/Instances/Names"} {
+# Hide the supply and signal nets, rows and fill so that macros, cells, pins,
+# the clock wires and the M7 bands stand out
+foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Rows" "Instances/Physical/*" "Misc/Instances/Names"} {
   if {[catch {gui::set_display_controls $control visible false} message]} {
     puts "picture: $message"
   }
