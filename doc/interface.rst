@@ -352,11 +352,12 @@ Miss, any scope                 Write the bytes through to the L2. Nothing
                                 is allocated
 =============================== ==============================================
 
-A store's link write waits for a credit in a one-line buffer. Store lines
-stream at one a cycle while the block holds three credits or more. With
-fewer, a store line may wait until the writes ahead of it are sure of a
-credit, whether it will hit or miss, and the lines behind it wait with it.
-Lines ahead of it are not delayed.
+A store's link write waits for a credit in a one-line buffer. A store line
+that stays in the L1 never waits for credits, so such lines stream at one a
+cycle even with the credit counter at zero. A store line that needs the link
+stops the lines behind it when the writes ahead of it are not yet sure of a
+credit, until its own write has a place in the buffer. Lines ahead of it are
+never delayed.
 
 Fences, acquires and releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
