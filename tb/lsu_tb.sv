@@ -919,6 +919,7 @@ module lsu_tb;
     logic [40:0]  lines[$];
     instruction_t instr;
     int           worst;
+    int unsigned  first;
 
     begin_test("latency");
     for (int k = 0; k < 4; k++) begin
@@ -958,6 +959,24 @@ module lsu_tb;
                  full_line(OP_LOAD, lines[2], 5'd6, SCOPE_WAVEFRONT), 10, worst);
 
     $display("FIGURE load_hit_latency %0d", worst);
+
+    // store hits that stay in the L1 stream with the credit counter at zero
+    u_l2.set_pool(0);
+    for (int k = 0; k < 8; k++) begin
+      send(full_line(OP_STORE_W, line_at(REGION_A + 35'h20 + 35'(k), 50), 5'd5, SCOPE_WAVEFRONT));
+    end
+    wait_idle();
+    first = model.instruction_count + 1;
+    for (int k = 0; k < 12; k++) begin
+      send(full_line(OP_STORE_W, lines[k % 4], 5'(k), SCOPE_WAVEFRONT));
+    end
+    latency_case("behind twelve store hits with no credit",
+                 full_line(OP_LOAD, lines[0], 5'd3, SCOPE_WAVEFRONT), 8, worst);
+    if (accept_cycle[model.instruction_count] - accept_cycle[first] != 12) begin
+      fail($sformatf("latency: twelve store hits and a load with no credit took %0d cycles",
+                     accept_cycle[model.instruction_count] - accept_cycle[first] + 1));
+    end
+    u_l2.set_pool(8);
 
     // one-slot instructions with nothing to wait for, every wave
     worst = 0;
