@@ -118,6 +118,7 @@ verilog_design1_top: 'mahimahi_lsu'
 verilog_design2_top: 'mahimahi_lsu'
 liberty_files: [$lib_list]
 registers: paired
+cloned_gates: allow
 clock: ['clk', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
