@@ -146,3 +146,48 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 21,683 tracks over the adjusted capacity
      - not run
      - 20,020
+   * - cts_hold_before, `cts_hold_cells <cts_hold_cells.rst>`_
+     - 91,548
+     - clock tree
+     - +8.5
+     - 0
+     - +5.0
+     - not routed
+     - not routed
+     - 20,515
+   * - cts_hold_after, same record
+     - 91,548
+     - clock tree
+     - +32.7
+     - 0
+     - +7.1
+     - not routed
+     - not routed
+     - 18,771
+   * - full_rows_first, `route_clean <route_clean.rst>`_
+     - 91,548
+     - detailed route
+     - -18.1 on global routes
+     - -18.1 on global routes
+     - +2.7 on global routes
+     - 21,555 tracks over the adjusted capacity
+     - 0
+     - 19,768
+   * - full_rows_route_delay_cells, same record
+     - 91,548
+     - GDS
+     - +14.4 extracted
+     - 0
+     - +8.3 extracted
+     - 21,650 tracks over the adjusted capacity
+     - 0
+     - 20,196
+   * - full_rows_final, same record
+     - 91,767
+     - GDS
+     - +23.4 extracted
+     - 0
+     - +4.4 extracted
+     - 26,331 tracks over the adjusted capacity
+     - 0
+     - 20,037
