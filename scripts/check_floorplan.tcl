@@ -431,6 +431,8 @@ result [expr {$supply_layers eq {M8 M9}}] "supply pins" "VDD and VSS pins on [jo
 set top_signal [lindex [split $signal_layers -] 1]
 set routed_on_top {}
 set signal_top [[[ord::get_db] getTech] findLayer $top_signal]
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [[block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -439,7 +441,8 @@ foreach net [[block] getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  $wire_shapes begin $wire
+  while {[$wire_shapes next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$signal_top getRoutingLevel]} {
       lappend routed_on_top [$net getName]
       break
