@@ -35,6 +35,7 @@ proc read_constraints {} {
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  run_hook parasitics
   set_dont_use $dont_use
 }
 
