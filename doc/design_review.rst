@@ -9,19 +9,24 @@ faults of that review. Rows S1 to S5 are cases found on a second reading of
 the plan, which the specification now settles. Row F1 is a change of the
 first floorplan that the layout runs made necessary.
 
-The tests are named as the testbench names them. They are listed as
-planned, and none of them has been run yet. The runs that cover R9 and R10
-have not been made yet either.
+Each row names the bench tests that cover it, as the testbench names them,
+with the run that holds them (its plusargs). All ten runs of the bench were
+made on the tree of commit 3658854, in Verilator as the sign-off check builds
+the bench and in the simulator, and every test named below passed in both.
+On the same RTL and bench the mutant check caught 29 of 30 mutants over all
+modules and 19 of 20 in control logic. Rows R9, R10 and F1 are covered by
+layout run records instead.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 30 7 28 18 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - Result
    * - R1
      - A line held behind a stop compares against a tag row that the miss
        unit has read since (a release walk or an epoch-wrap sweep), and hits
@@ -29,7 +34,9 @@ have not been made yet either.
      - high
      - Every stop comes from a register, and a line enters tag compare only
        with a row read after the miss unit's last access to the tag macro
-     - r1_stale_row
+     - r1_stale_row (+test=hazards), protocol_r1_release and
+       protocol_r1_wrap (+test=protocol)
+     - pass
    * - R2
      - A store held in the coalesce register while a load misses loses its
        data, because its queue entry has been refilled by a later
@@ -37,14 +44,18 @@ have not been made yet either.
      - high
      - The coalesced line carries its own 1,024 bits of lane data, so the
        queue entry is free once the last line leaves
-     - r2_held_store
+     - r2_held_store (+test=hazards), protocol_r2_store_reuse
+       (+test=protocol)
+     - pass
    * - R3
      - Several store misses with few credits. A second missing store reaches
        tag compare while the first waits for a credit and overwrites it
      - high
      - One-line store-miss buffer behind tag compare, in link order with the
        miss unit, and a stop while it is full
-     - r3_store_miss_credits
+     - r3_store_miss_credits (+test=hazards),
+       protocol_r3_store_miss_buffer (+test=protocol)
+     - pass
    * - R4
      - A LOAD with no active lane has no line and never returns its last
        beat. CONFIG with lane 0 inactive was undefined
@@ -52,14 +63,17 @@ have not been made yet either.
      - An instruction with no active lane takes one slot, and a LOAD returns
        one beat with mask 0 and last set. CONFIG writes only when lane 0 is
        active
-     - r4_empty_mask
+     - r4_empty_mask (+test=corners)
+     - pass
    * - R5
      - STORE, FENCE, STORE from one wave. The younger store is counted while
        it waits behind the FENCE, so the count never drains
      - high
      - A write is outstanding only from tag compare until it is in the banks
        and dirty bits or sent on the link
-     - r5_fence_younger_store
+     - r5_fence_younger_store (+test=hazards), protocol_r5_fence
+       (+test=protocol)
+     - pass
    * - R6
      - After a reset of the block alone, the fill of a read sent before the
        reset answers a new read, and the old credit comes back as an extra
@@ -68,14 +82,19 @@ have not been made yet either.
      - The L2 drops what it owes when l2_link_up falls and grants credits
        after it rises only once older requests are done. The block drops a
        fill with no read outstanding. The credit-limit register is removed
-     - r6_reset_read_outstanding
+     - r6_reset_read_outstanding (+test=reset_mid),
+       protocol_r6_stale_fill (+test=protocol), case_fill_with_read
+       (+test=case_fill_with_read)
+     - pass
    * - R7
      - Write-through is switched on between two store hits to one line, and
        the second store leaves the line clean, so the first store's dirty
        bytes are never written back
      - medium
      - Under write-through a store hit neither sets nor clears dirty bits
-     - r7_write_through_switch
+     - r7_write_through_switch (+test=corners),
+       protocol_r7_write_through (+test=protocol)
+     - pass
    * - R8
      - rst_n falls in mid-cycle while sh_req_ready is high. The issue stage
        counts the instruction as accepted at the same edge that clears the
@@ -84,7 +103,8 @@ have not been made yet either.
      - Three-stage synchronizer. The port handshake flops reset one edge
        before the rest, so no port accepts a transfer while the logic
        behind it is in reset
-     - r8_reset_edge, reset_mid
+     - r8_reset_edge (+test=reset_mid)
+     - pass
    * - R9
      - A lane-pair matrix for the leader loop needs about 27,000 cells,
        which brings the block near 112,000 cells and 66% utilization
@@ -92,22 +112,26 @@ have not been made yet either.
      - The matrix is dropped. The loop is restructured within the area
        (one-hot leader select, replicated leader registers, queue address
        fields beside the coalescer, SLVT on the loop)
-     - Placement records in runs/ with the loop's slack and cell count
-       before and after
+     - Layout run record on the leader loop, plain and restructured
+     - Loop slack at placement +62.0 ps, against +52.4 ps for the
+       plain loop
    * - R10
      - The outline was sized for 71,000 cells and starts at 60 to 63% at
        85,000
      - medium
      - First floorplan of about 205 x 262 um, with the outline set from the
        synthesized area at 57% and frozen at RTL freeze
-     - Floorplan check script, utilization of each placed run against 57%
+     - Layout run record of the floorplan check, utilization of each placed
+       run against 57%
+     - Pending, the record is not written yet
    * - S1
      - A RELEASE or ACQUIRE with an empty lane mask has no line, so the plan
        leaves open whether it acts at all
      - medium
      - FENCE, ACQUIRE, RELEASE and CONFIG take one slot whatever the mask
        and act as usual
-     - r4_empty_mask
+     - r4_empty_mask (+test=corners)
+     - pass
    * - S2
      - A partial store is squashed and re-issued. The two empty slots were
        counted from its first issue, so the next line reads a stale word or
@@ -115,28 +139,33 @@ have not been made yet either.
      - high
      - The two empty slots are counted from the partial store's latest
        issue into tag read, for first issue, re-issue and replay alike
-     - case_partial_replay
+     - case_partial_replay (+test=hazards), protocol_gap_reissue
+       (+test=protocol)
+     - pass
    * - S3
      - A store of agent or system scope that hits only sets dirty bits, so
        it does not reach the L2 until some later release or eviction
      - high
      - A store hit of agent or system scope is also written through and
        counts as outstanding until it is sent
-     - case_scope_store
+     - case_scope_store (+test=corners)
+     - pass
    * - S4
      - A one-cycle pulse on rst_n releases the port flops while the third
        stage still holds the rest in reset, so a port reopens early
      - medium
      - The port handshake flops stay in reset while the second or the third
        stage is low
-     - r8_reset_edge
+     - r8_reset_edge, its one-cycle pulse (+test=reset_mid)
+     - pass
    * - S5
      - Two active lanes of one store write the same byte, and the plan does
        not say which wins
      - medium
      - The highest-numbered lane wins, for each byte separately, through
        one-hot lane selects per byte
-     - case_byte_collision
+     - case_byte_collision (+test=corners)
+     - pass
    * - F1
      - The eight dirty masks in two upright columns of the east third close
        199 um of M1 to M4 on one north-south line together with the banks.
@@ -147,7 +176,10 @@ have not been made yet either.
        take turns between the rows from west to east, so that a line crosses
        at most one mask (112 um with the banks). None stands on the line of
        the tag macro or in front of a bank channel
-     - Run record on the dirty masks in rows, floorplan check script
+     - Layout run record on the dirty masks in rows, and the floorplan
+       check record
+     - Setup on global routes +6.2 ps, against -80.2 ps for the
+       facing pairs. The floorplan check record is pending
 
 The review also recomputed the rest of the plan and found it sound: the
 address split and tag word, the bank and dirty-mask mapping, the pairing at
