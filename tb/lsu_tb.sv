@@ -540,7 +540,7 @@ module lsu_tb;
       end
     end
 
-    // return port; a beat sampled at the edge that resets the port flops is still a beat
+    // return port, where a beat sampled at the edge that resets the port flops still counts
     if (armed && ports_closed) begin
       check_return_hold(1'b1);
     end else if (armed) begin
@@ -2202,7 +2202,7 @@ module lsu_tb;
       verbose = 1'b1;
     end
     // The edge process draws its bubbles from a generator of its own, so the
-    // instruction stream of a seed does not depend on the order of processes.
+    // order in which processes run at an edge does not change the draws.
     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     bubble_rng = new(64'(seed) * 64'd104729 + 64'd5);
     u_l2.reseed(64'(seed) * 64'd7919 + 64'd17);
