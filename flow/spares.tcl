@@ -10,9 +10,10 @@ set tag_box [$tag getBBox]
 set spare_x [expr {[$tag_box xMin] - [to_dbu $spare_offset]}]
 set spare_y [expr {([$tag_box yMin] + [$tag_box yMax]) / 2}]
 
-# Tie every spare input low from one tie cell
+# Tie every spare input low from one tie cell. The cell and its net take
+# different names, because a Verilog netlist can't hold both under one name.
 set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
-set tie [odb::dbInst_create [block] $tie_master spare_tie_low]
+set tie [odb::dbInst_create [block] $tie_master spare_tie_cell]
 set tie_net [odb::dbNet_create [block] spare_tie_low]
 [$tie findITerm [lindex $tie_low 1]] connect $tie_net
 $tie setLocation $spare_x $spare_y
