@@ -8,16 +8,23 @@ const
   EPOCHS: 2;
   CREDITS: 2;
   QUEUE: 2;
-  REPLAY: 3;
   INFLIGHT: 6;
-  REQUESTS: 10;
+  -- The shader offers a request only while fewer than four lines are in
+  -- flight. With five the run takes three times as long.
+  LINES_OFFERED: 4;
+  REQUESTS: 8;
+  DRAIN_CYCLES: 4;
 
   -- fix switches
-  FIX_R1: true;
-  FIX_R2: true;
-  FIX_R3: true;
-  FIX_R5: true;
-  FIX_GAP: true;
+  FIX_R1: true;       -- a re-issued line reads its tag row again
+  FIX_R2: true;       -- a line carries its own store data
+  FIX_R3: true;       -- a link-bound store without room stops the lines behind it
+  FIX_R5: true;       -- a store is counted only as it leaves tag compare
+  FIX_GAP: true;      -- a partial store squashes the line behind it
+  FIX_SQUASH: true;   -- the squash also closes issue for its cycle
+  FIX_DONE: true;     -- a replayed line carries the done flag
+  FIX_DRAIN: true;    -- the miss unit drains before it starts
+  FIX_RESERVE: true;  -- a write-back step takes its credit at its start
 
 type
   set_t: 0..SETS-1;
@@ -44,13 +51,23 @@ type
     slot: slot_t;
     generation: boolean;
     seq: seq_t;
-    keep_row: boolean;
   end;
 
   row_t: record
     valid: boolean;
     tag: tag_t;
     epoch: epoch_t;
+  end;
+
+  -- store hit on its way into the banks and dirty masks
+  local_t: record
+    valid: boolean;
+    partial: boolean;
+    set: set_t;
+    addr: addr_t;
+    wave: wave_t;
+    be: bytes_t;
+    data: bytes_t;
   end;
 
   link_request_t: record
@@ -60,27 +77,35 @@ type
     be: bytes_t;
   end;
 
-  miss_state_t: enum { MISS_IDLE, MISS_WRITE_BACK, MISS_READ, MISS_WAIT,
-                       MISS_WALK, MISS_SWEEP_WALK, MISS_SWEEP_CLEAR };
+  miss_state_t: enum { MISS_IDLE, MISS_DRAIN, MISS_VICTIM_READ, MISS_VICTIM_PICK,
+                       MISS_VICTIM_WB, MISS_STEP_TAG, MISS_STEP_SEND,
+                       MISS_FILL_REQ, MISS_FILL_WAIT, MISS_FILL_TAG,
+                       MISS_WALK, MISS_SWEEP };
 
 var
-  -- input queue
+  -- input queue and coalesced line register
   slot_valid: array [slot_t] of boolean;
   slot_line: array [slot_t] of line_t;
   slot_generation: array [slot_t] of boolean;
   queue_head: slot_t;
   queue_count: 0..QUEUE;
+  line_valid: boolean;
+  line_reg: line_t;
 
-  -- tag read, tag compare and re-issue
-  read_valid: boolean;
-  read_line: line_t;
-  compare_valid: boolean;
-  compare_held: boolean;
-  compare_line: line_t;
-  stop: boolean;
-  replay: array [0..REPLAY-1] of line_t;
-  replay_count: 0..REPLAY;
-  gap: 0..2;
+  -- issue: store hold, replay copy and held line
+  store_hold: boolean;
+  replay_pending: boolean;
+  replay_line: line_t;
+  held_valid: boolean;
+  held_pending: boolean;
+  held_line: line_t;
+
+  -- tag compare and its registered outcome
+  cmp_valid: boolean;
+  cmp_done: boolean;
+  cmp_line: line_t;
+  squash: boolean;
+  held_stop: boolean;
 
   -- tag macro, banks and dirty state, one way a set
   rows: array [set_t] of row_t;
@@ -91,22 +116,26 @@ var
   dirty_line: array [set_t] of boolean;
   epoch: epoch_t;
 
-  -- partial store write two cycles after compare
-  partial_valid: boolean;
-  partial_count: 1..2;
-  partial_set: set_t;
-  partial_addr: addr_t;
-  partial_wave: wave_t;
-  partial_data: bytes_t;
-  partial_be: bytes_t;
+  -- store hits at n+4 (dirty masks) and n+5 (partial write, count)
+  stage1: local_t;
+  stage2: local_t;
 
-  -- scoreboard, store-miss buffer and miss unit
+  -- scoreboard, store-miss buffer
   outstanding: array [wave_t] of 0..INFLIGHT;
+  pending_valid: boolean;
+  pending_wave: wave_t;
+  pending: link_request_t;
   buffer_valid: boolean;
   buffer_wave: wave_t;
   buffer: link_request_t;
+
+  -- miss unit
   miss_state: miss_state_t;
-  miss_line: line_t;
+  drain_count: 0..DRAIN_CYCLES-1;
+  step_set: set_t;
+  step_data: bytes_t;
+  step_be: bytes_t;
+  step_reserved: boolean;
   sweep_set: set_t;
 
   -- link and L2
@@ -154,6 +183,52 @@ begin
   return !r.valid | (r.tag = rows[s].tag & r.epoch = rows[s].epoch);
 end;
 
+function any_dirty(): boolean;
+begin
+  return exists s: set_t do dirty_line[s] end;
+end;
+
+function first_dirty(): set_t;
+begin
+  for s: set_t do
+    if dirty_line[s] then
+      return s;
+    end;
+  end;
+  return 0;
+end;
+
+-- Writes not yet in the banks and dirty masks, or not yet sent on the link
+function unfinished_writes(w: wave_t): 0..INFLIGHT;
+var n: 0..INFLIGHT;
+begin
+  n := 0;
+  if stage1.valid & stage1.wave = w then
+    n := n + 1;
+  end;
+  if stage2.valid & stage2.partial & stage2.wave = w then
+    n := n + 1;
+  end;
+  if pending_valid & pending_wave = w then
+    n := n + 1;
+  end;
+  if buffer_valid & buffer_wave = w then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+-- The scoreboard also counts a full store hit until n+5.
+function counted_writes(w: wave_t): 0..INFLIGHT;
+var n: 0..INFLIGHT;
+begin
+  n := unfinished_writes(w);
+  if stage2.valid & !stage2.partial & stage2.wave = w then
+    n := n + 1;
+  end;
+  return n;
+end;
+
 -- Mark every copy of a byte out of date before a newer value lands.
 procedure make_stale(a: addr_t; b: byte_t);
 begin
@@ -161,8 +236,14 @@ begin
   if holds(set_of(a), a) then
     data[set_of(a)][b] := false;
   end;
-  if partial_valid & partial_addr = a then
-    partial_data[b] := false;
+  if stage1.valid & stage1.partial & stage1.addr = a then
+    stage1.data[b] := false;
+  end;
+  if stage2.valid & stage2.partial & stage2.addr = a then
+    stage2.data[b] := false;
+  end;
+  if pending_valid & pending.addr = a & pending.be[b] then
+    pending.data[b] := false;
   end;
   if buffer_valid & buffer.addr = a & buffer.be[b] then
     buffer.data[b] := false;
@@ -183,25 +264,20 @@ begin
       slot_line[i].seq := slot_line[i].seq - 1;
     end;
   end;
-  if read_valid then
-    read_line.seq := read_line.seq - 1;
+  if line_valid then
+    line_reg.seq := line_reg.seq - 1;
   end;
-  if compare_valid & compare_held then
-    compare_line.seq := compare_line.seq - 1;
+  if replay_pending then
+    replay_line.seq := replay_line.seq - 1;
   end;
-  for i: 0..REPLAY-1 do
-    if i < replay_count then
-      replay[i].seq := replay[i].seq - 1;
-    end;
-  end;
-  if miss_state = MISS_WRITE_BACK | miss_state = MISS_READ | miss_state = MISS_WAIT then
-    miss_line.seq := miss_line.seq - 1;
+  if held_valid then
+    held_line.seq := held_line.seq - 1;
   end;
   inflight := inflight - 1;
 end;
 
--- Read the store data as the line leaves tag read. Without its own copy the
--- line reads its queue entry, which a later request may have taken.
+-- Read the store data at issue. Without its own copy the line reads its
+-- queue entry, which a later request may have taken.
 function store_data(line: line_t): bytes_t;
 var d: bytes_t;
 begin
@@ -218,7 +294,6 @@ end;
 
 procedure push_l2(write: boolean; a: addr_t; d: bytes_t; be: bytes_t);
 begin
-  assert credits > 0 "request sent without a credit";
   assert l2_count < CREDITS "request reaches the L2 with no free buffer";
   l2_queue[l2_count].write := write;
   l2_queue[l2_count].addr := a;
@@ -236,28 +311,17 @@ begin
     undefine l2_queue[l2_count].be;
   end;
   l2_count := l2_count + 1;
+end;
+
+procedure take_credit();
+begin
+  assert credits > 0 "request sent without a credit";
   credits := credits - 1;
 end;
 
--- Send the dirty bytes of a set and clean it.
-procedure write_back(s: set_t);
-var d: bytes_t;
-begin
-  undefine d;
-  for b: byte_t do
-    if dirty[s][b] then
-      d[b] := data[s][b];
-    end;
-  end;
-  push_l2(true, addr_of(s, rows[s].tag), d, dirty[s]);
-  for b: byte_t do
-    dirty[s][b] := false;
-  end;
-  dirty_line[s] := false;
-end;
-
--- Replace the tag macro output by a miss-unit access. With the row rule in
--- force no line may compare against it, so the model forgets it.
+-- Replace the tag macro output by a miss-unit access. A write leaves the
+-- old row on the output. With the row rule in force no line compares
+-- against it, so the model forgets it.
 procedure tag_access(s: set_t);
 begin
   if FIX_R1 then
@@ -269,28 +333,33 @@ begin
   end;
 end;
 
-procedure push_replay_front(line: line_t);
+-- Start a write-back step: tag row and banks read, dirty-line bit cleared.
+procedure start_step(s: set_t);
 begin
-  assert replay_count < REPLAY "re-issue buffer overflow";
-  for i := REPLAY-1 to 1 by -1 do
-    if i <= replay_count then
-      replay[i] := replay[i - 1];
-    end;
+  if FIX_RESERVE then
+    take_credit();
   end;
-  replay[0] := line;
-  replay_count := replay_count + 1;
+  step_reserved := FIX_RESERVE;
+  tag_access(s);
+  step_set := s;
+  step_data := data[s];
+  undefine step_be;
+  dirty_line[s] := false;
+  miss_state := MISS_STEP_TAG;
 end;
 
-function pop_replay(): line_t;
-var line: line_t;
+procedure clear_step();
 begin
-  line := replay[0];
-  for i: 0..REPLAY-2 do
-    replay[i] := replay[i + 1];
-  end;
-  undefine replay[REPLAY - 1];
-  replay_count := replay_count - 1;
-  return line;
+  undefine step_set;
+  undefine step_data;
+  undefine step_be;
+  step_reserved := false;
+end;
+
+procedure clear_local(var entry: local_t);
+begin
+  undefine entry;
+  entry.valid := false;
 end;
 
 -- Pop the queue head. Entries are kept in place only where their reuse is
@@ -315,34 +384,33 @@ begin
   return line;
 end;
 
--- Requests: none, LOAD of A and B, full STORE of A and B by wave 0 and of A
--- by wave 1, partial STORE of A, FENCE, RELEASE and ACQUIRE of wave 0.
+-- Requests: none, LOAD of A and B, full STORE of B by wave 0, partial STORE
+-- of A by wave 1, FENCE, RELEASE and ACQUIRE of wave 0.
 procedure accept(r: request_t);
 var line: line_t;
     i: slot_t;
 begin
   undefine line;
   line.partial := false;
-  line.keep_row := false;
   line.wave := 0;
   switch r
   case 1, 2:
     line.op := LOAD;
     line.addr := r - 1;
-  case 3, 4, 5, 6:
+  case 3, 4:
     line.op := STORE;
-    line.addr := (r = 4) ? 1 : 0;
-    line.wave := (r = 5) ? 1 : 0;
-    line.partial := r = 6;
+    line.addr := (r = 3) ? 1 : 0;
+    line.wave := (r = 4) ? 1 : 0;
+    line.partial := r = 4;
     for b: byte_t do
       line.be[b] := !line.partial | b = 0;
       if line.be[b] then
         line.data[b] := true;
       end;
     end;
-  case 7:
+  case 5:
     line.op := FENCE;
-  case 8:
+  case 6:
     line.op := RELEASE;
   else
     line.op := ACQUIRE;
@@ -373,16 +441,21 @@ begin
   end;
   queue_head := 0;
   queue_count := 0;
+  line_valid := false;
+  undefine line_reg;
 
-  read_valid := false;
-  undefine read_line;
-  compare_valid := false;
-  compare_held := false;
-  undefine compare_line;
-  stop := false;
-  undefine replay;
-  replay_count := 0;
-  gap := 0;
+  store_hold := false;
+  replay_pending := false;
+  undefine replay_line;
+  held_valid := false;
+  held_pending := false;
+  undefine held_line;
+
+  cmp_valid := false;
+  cmp_done := false;
+  undefine cmp_line;
+  squash := false;
+  held_stop := false;
 
   for s: set_t do
     rows[s].valid := false;
@@ -399,22 +472,22 @@ begin
   undefine tag_out_set;
   epoch := 0;
 
-  partial_valid := false;
-  undefine partial_count;
-  undefine partial_set;
-  undefine partial_addr;
-  undefine partial_wave;
-  undefine partial_data;
-  undefine partial_be;
+  clear_local(stage1);
+  clear_local(stage2);
 
   for w: wave_t do
     outstanding[w] := 0;
   end;
+  pending_valid := false;
+  undefine pending_wave;
+  undefine pending;
   buffer_valid := false;
   undefine buffer_wave;
   undefine buffer;
+
   miss_state := MISS_IDLE;
-  undefine miss_line;
+  undefine drain_count;
+  clear_step();
   undefine sweep_set;
 
   credits := CREDITS;
@@ -431,39 +504,55 @@ end;
 -- One clock cycle
 ruleset request: request_t; l2_step: boolean do
 rule "clock"
-  (request = 0 | queue_count < QUEUE) & (!l2_step | l2_count > 0)
+  (request = 0 | (queue_count < QUEUE & inflight < LINES_OFFERED))
+  & (!l2_step | l2_count > 0)
 ==>
 var fill_valid: boolean;
     fill_data: bytes_t;
     credit_in: boolean;
     bank_busy: boolean;
-    sent: boolean;
     tag_busy: boolean;
-    raise_stop: boolean;
-    keep: boolean;
     hit: boolean;
-    done: boolean;
+    stop: boolean;
+    partial: boolean;
+    store_link: boolean;
+    wave_busy: boolean;
+    no_room: boolean;
+    move: boolean;
+    can_issue: boolean;
+    from_held: boolean;
+    from_replay: boolean;
+    from_line: boolean;
+    issued: boolean;
+    next_line: line_t;
+    next_local: local_t;
+    start_credits: 0..CREDITS;
+    start_miss: miss_state_t;
+    start_buffer: boolean;
+    start_pending: boolean;
     s: set_t;
     line: line_t;
-    next_line: line_t;
-    next_valid: boolean;
-    from_queue: boolean;
-    start_credits: 0..CREDITS;
-    start_buffer: boolean;
-    start_stop: boolean;
     d: bytes_t;
 begin
   fill_valid := false;
   undefine fill_data;
   credit_in := false;
   bank_busy := false;
-  sent := false;
   tag_busy := false;
-  raise_stop := false;
-  keep := false;
+  stop := false;
+  partial := false;
+  store_link := false;
+  wave_busy := false;
+  clear_local(next_local);
   start_credits := credits;
+  start_miss := miss_state;
   start_buffer := buffer_valid;
-  start_stop := stop;
+  start_pending := pending_valid;
+  move := pending_valid & (!buffer_valid | credits > 0);
+  no_room := credits < (buffer_valid ? 1 : 0) + (pending_valid ? 1 : 0);
+  if cmp_valid then
+    wave_busy := outstanding[cmp_line.wave] != 0;
+  end;
 
   -- Serve the L2 queue head
   if l2_step then
@@ -485,108 +574,279 @@ begin
     l2_count := l2_count - 1;
   end;
 
-  -- Write the partial store
-  if partial_valid then
-    if partial_count = 1 then
+  -- Write a partial store at n+5 and release the count of a store hit
+  if stage2.valid then
+    if stage2.partial then
       bank_busy := true;
-      s := partial_set;
-      for b: byte_t do
-        data[s][b] := partial_data[b];
-        if partial_be[b] then
-          dirty[s][b] := true;
+      data[stage2.set] := stage2.data;
+    end;
+    outstanding[stage2.wave] := outstanding[stage2.wave] - 1;
+  end;
+
+  -- Compare the line in tag compare unless it is squashed
+  if cmp_valid & !squash then
+    line := cmp_line;
+    if memory_op(line) then
+      s := set_of(line.addr);
+      assert tag_out_set = s & row_matches(tag_out, s) "tag compare uses a stale tag row";
+    end;
+    switch line.op
+    case LOAD:
+      hit := tag_out.valid & tag_out.tag = tag_of(line.addr) & tag_out.epoch = epoch;
+      if hit then
+        assert holds(s, line.addr) "load hit on a line the cache does not hold";
+        assert filled_after_acquire[s] "load hit on a line filled before the last acquire";
+        assert !bank_busy "load and partial store share a bank cycle";
+        bank_busy := true;
+        for b: byte_t do
+          assert data[s][b] "load misses the latest store";
         end;
+        retire(line);
+      else
+        stop := true;
       end;
-      dirty_line[s] := true;
-      outstanding[partial_wave] := outstanding[partial_wave] - 1;
-      partial_valid := false;
-      undefine partial_count;
-      undefine partial_set;
-      undefine partial_addr;
-      undefine partial_wave;
-      undefine partial_data;
-      undefine partial_be;
-    else
-      partial_count := 1;
+
+    case STORE:
+      hit := tag_out.valid & tag_out.tag = tag_of(line.addr);
+      make_stale(line.addr, 0);
+      if line.be[1] then
+        make_stale(line.addr, 1);
+      end;
+      partial := line.partial;
+      assert !(stage1.valid & stage1.partial) & !(pending_valid & !move)
+        "store registers overwritten";
+      if hit then
+        assert holds(s, line.addr) "store hit on a line the cache does not hold";
+        assert !bank_busy "store and partial store share a bank cycle";
+        bank_busy := true;
+        next_local.valid := true;
+        next_local.partial := line.partial;
+        next_local.set := s;
+        next_local.wave := line.wave;
+        next_local.be := line.be;
+        if line.partial then
+          next_local.addr := line.addr;
+          next_local.data := data[s];
+          next_local.data[0] := line.data[0];
+        else
+          data[s] := line.data;
+        end;
+      else
+        store_link := true;
+      end;
+      if FIX_R5 then
+        outstanding[line.wave] := outstanding[line.wave] + 1;
+      end;
+      retire(line);
+
+    case FENCE:
+      if wave_busy & (!cmp_done | !FIX_DONE) then
+        stop := true;
+      else
+        assert unfinished_writes(line.wave) = 0 "FENCE completes with a write of its wave outstanding";
+        retire(line);
+      end;
+
+    case RELEASE:
+      if !cmp_done | !FIX_DONE then
+        stop := true;
+      else
+        assert forall w: wave_t do unfinished_writes(w) = 0 end
+          "RELEASE completes with a write outstanding";
+        assert !any_dirty() "RELEASE completes with a dirty line";
+        retire(line);
+      end;
+
+    case ACQUIRE:
+      if !cmp_done | !FIX_DONE then
+        if epoch = EPOCHS - 1 then
+          stop := true;
+        else
+          epoch := epoch + 1;
+          for k: set_t do
+            if rows[k].valid then
+              filled_after_acquire[k] := false;
+            end;
+          end;
+          retire(line);
+        end;
+      else
+        retire(line);
+      end;
+    end;
+
+    if stop then
+      assert !cmp_done "a replayed line stops again";
+      held_valid := true;
+      held_line := line;
     end;
   end;
 
-  -- Send the store-miss buffer
-  if start_buffer & start_credits > 0 then
+  if FIX_R1 then
+    undefine tag_out;
+    undefine tag_out_set;
+  end;
+
+  -- Set the dirty bits of a store hit at n+4 and move it on
+  if stage1.valid then
+    for b: byte_t do
+      if stage1.be[b] then
+        dirty[stage1.set][b] := true;
+      end;
+    end;
+    dirty_line[stage1.set] := true;
+    stage2 := stage1;
+    undefine stage2.be;
+    if !stage2.partial then
+      undefine stage2.set;
+    end;
+  else
+    clear_local(stage2);
+  end;
+  stage1 := next_local;
+
+  -- Send the store-miss buffer, then move the pending store into it
+  if buffer_valid & start_credits > 0 then
+    take_credit();
     push_l2(true, buffer.addr, buffer.data, buffer.be);
     outstanding[buffer_wave] := outstanding[buffer_wave] - 1;
     buffer_valid := false;
     undefine buffer_wave;
     undefine buffer;
-    sent := true;
+  end;
+  if move then
+    buffer_valid := true;
+    buffer_wave := pending_wave;
+    buffer := pending;
+    pending_valid := false;
+    undefine pending_wave;
+    undefine pending;
+  end;
+  if store_link then
+    pending_valid := true;
+    pending_wave := cmp_line.wave;
+    pending.write := true;
+    pending.addr := cmp_line.addr;
+    pending.be := cmp_line.be;
+    for b: byte_t do
+      if cmp_line.be[b] then
+        pending.data[b] := cmp_line.data[b];
+      end;
+    end;
   end;
 
   -- Step the miss unit
   if fill_valid then
-    assert miss_state = MISS_WAIT "fill with no read outstanding";
+    assert miss_state = MISS_FILL_WAIT "fill with no read outstanding";
   end;
   switch miss_state
-  case MISS_WRITE_BACK:
-    if !start_buffer & !sent & start_credits > 0 then
+  case MISS_IDLE:
+    if held_stop then
+      miss_state := MISS_DRAIN;
+      drain_count := 0;
+    end;
+
+  case MISS_DRAIN:
+    if FIX_DRAIN & drain_count != DRAIN_CYCLES - 1 then
+      drain_count := drain_count + 1;
+    elsif !FIX_DRAIN | !(start_buffer | start_pending) then
+      undefine drain_count;
+      switch held_line.op
+      case LOAD:
+        miss_state := MISS_VICTIM_READ;
+      case RELEASE, ACQUIRE:
+        miss_state := MISS_WALK;
+      else
+        miss_state := MISS_IDLE;
+      end;
+    end;
+
+  case MISS_VICTIM_READ:
+    tag_access(set_of(held_line.addr));
+    tag_busy := true;
+    miss_state := MISS_VICTIM_PICK;
+
+  case MISS_VICTIM_PICK:
+    if dirty_line[set_of(held_line.addr)] then
+      miss_state := MISS_VICTIM_WB;
+    else
+      miss_state := MISS_FILL_REQ;
+    end;
+
+  case MISS_VICTIM_WB:
+    if start_credits > 0 then
       assert !bank_busy "miss unit and partial store share a bank cycle";
-      write_back(set_of(miss_line.addr));
-      sent := true;
-      miss_state := MISS_READ;
+      tag_busy := true;
+      start_step(set_of(held_line.addr));
     end;
-  case MISS_READ:
-    if !start_buffer & !sent & start_credits > 0 then
+
+  case MISS_STEP_TAG:
+    step_be := dirty[step_set];
+    miss_state := MISS_STEP_SEND;
+
+  case MISS_STEP_SEND:
+    if !FIX_RESERVE then
+      take_credit();
+    end;
+    push_l2(true, addr_of(step_set, rows[step_set].tag), step_data, step_be);
+    for b: byte_t do
+      dirty[step_set][b] := false;
+    end;
+    clear_step();
+    if held_line.op = LOAD then
+      miss_state := MISS_FILL_REQ;
+    elsif any_dirty() & start_credits > 0 then
+      assert !bank_busy "walk and partial store share a bank cycle";
+      tag_busy := true;
+      start_step(first_dirty());
+    else
+      miss_state := MISS_WALK;
+    end;
+
+  case MISS_WALK:
+    if any_dirty() & start_credits > 0 then
+      assert !bank_busy "walk and partial store share a bank cycle";
+      tag_busy := true;
+      start_step(first_dirty());
+    elsif !any_dirty() then
+      if held_line.op = ACQUIRE then
+        miss_state := MISS_SWEEP;
+        sweep_set := 0;
+      else
+        miss_state := MISS_IDLE;
+      end;
+    end;
+
+  case MISS_FILL_REQ:
+    if start_credits > 0 then
+      take_credit();
       undefine d;
-      push_l2(false, miss_line.addr, d, d);
-      sent := true;
-      miss_state := MISS_WAIT;
+      push_l2(false, held_line.addr, d, d);
+      miss_state := MISS_FILL_WAIT;
     end;
-  case MISS_WAIT:
+
+  case MISS_FILL_WAIT:
     if fill_valid then
       assert !bank_busy "fill and partial store share a bank cycle";
-      s := set_of(miss_line.addr);
+      s := set_of(held_line.addr);
+      assert !dirty_line[s] "fill over a dirty line";
       tag_access(s);
       tag_busy := true;
-      rows[s].valid := true;
-      rows[s].tag := tag_of(miss_line.addr);
-      rows[s].epoch := epoch;
       data[s] := fill_data;
-      filled_after_acquire[s] := true;
-      for b: byte_t do
-        dirty[s][b] := false;
-      end;
-      dirty_line[s] := false;
-      push_replay_front(miss_line);
-      undefine miss_line;
-      miss_state := MISS_IDLE;
-      stop := false;
+      miss_state := MISS_FILL_TAG;
     end;
-  case MISS_WALK, MISS_SWEEP_WALK:
-    done := true;
-    for k: set_t do
-      if done & dirty_line[k] then
-        done := false;
-        if !start_buffer & !sent & start_credits > 0 then
-          assert !bank_busy "walk and partial store share a bank cycle";
-          tag_access(k);
-          tag_busy := true;
-          write_back(k);
-          sent := true;
-        end;
-      end;
-    end;
-    if done then
-      if miss_state = MISS_WALK then
-        compare_valid := false;
-        retire(compare_line);
-        compare_held := false;
-        undefine compare_line;
-        miss_state := MISS_IDLE;
-        stop := false;
-      else
-        miss_state := MISS_SWEEP_CLEAR;
-        sweep_set := 0;
-      end;
-    end;
-  case MISS_SWEEP_CLEAR:
+
+  case MISS_FILL_TAG:
+    s := set_of(held_line.addr);
+    tag_access(s);
+    tag_busy := true;
+    rows[s].valid := true;
+    rows[s].tag := tag_of(held_line.addr);
+    rows[s].epoch := epoch;
+    filled_after_acquire[s] := true;
+    miss_state := MISS_IDLE;
+
+  case MISS_SWEEP:
     tag_access(sweep_set);
     tag_busy := true;
     rows[sweep_set].valid := false;
@@ -596,17 +856,11 @@ begin
     undefine filled_after_acquire[sweep_set];
     if sweep_set = SETS - 1 then
       epoch := 0;
-      compare_valid := false;
-      retire(compare_line);
-      compare_held := false;
-      undefine compare_line;
       undefine sweep_set;
       miss_state := MISS_IDLE;
-      stop := false;
     else
       sweep_set := sweep_set + 1;
     end;
-  else
   end;
 
   -- Take a credit pulse
@@ -615,273 +869,72 @@ begin
     credits := credits + 1;
   end;
 
-  -- Evaluate the line held at tag compare
-  if compare_valid & compare_held & miss_state = MISS_IDLE & start_stop then
-    line := compare_line;
-    switch line.op
-    case FENCE:
-      if outstanding[line.wave] = 0 then
-        compare_valid := false;
-        retire(line);
-        compare_held := false;
-        undefine compare_line;
-        stop := false;
-      end;
-    case RELEASE:
-      if outstanding[line.wave] = 0 then
-        if exists k: set_t do dirty_line[k] end then
-          miss_state := MISS_WALK;
-        else
-          compare_valid := false;
-          retire(line);
-          compare_held := false;
-          undefine compare_line;
-          stop := false;
-        end;
-      end;
-    case STORE:
-      if !start_buffer then
-        make_stale(line.addr, 0);
-        if line.be[1] then
-          make_stale(line.addr, 1);
-        end;
-        buffer_valid := true;
-        buffer_wave := line.wave;
-        buffer.write := true;
-        buffer.addr := line.addr;
-        buffer.be := line.be;
-        buffer.data := line.data;
-        if FIX_R5 then
-          outstanding[line.wave] := outstanding[line.wave] + 1;
-        end;
-        compare_valid := false;
-        retire(line);
-        compare_held := false;
-        undefine compare_line;
-        stop := false;
-      end;
-    else
-    end;
-  end;
-
-  -- Compare a line that arrived at tag compare
-  if compare_valid & !compare_held then
-    line := compare_line;
-    if memory_op(line) then
-      s := set_of(line.addr);
-    end;
-    switch line.op
-    case LOAD:
-      hit := tag_out.valid & tag_out.tag = tag_of(line.addr) & tag_out.epoch = epoch;
-      if hit then
-        assert holds(s, line.addr) "load hit on a line the cache does not hold";
-        assert filled_after_acquire[s] "load hit on a line filled before the last acquire";
-      end;
-      assert tag_out_set = s & row_matches(tag_out, s) "tag compare uses a stale tag row";
-      if hit then
-        assert !bank_busy "load and partial store share a bank cycle";
-        for b: byte_t do
-          assert data[s][b] "load misses the latest store";
-        end;
-        retire(line);
-      else
-        miss_line := line;
-        if rows[s].valid & dirty_line[s] then
-          miss_state := MISS_WRITE_BACK;
-        else
-          miss_state := MISS_READ;
-        end;
-        raise_stop := true;
-      end;
-      compare_valid := false;
-      undefine compare_line;
-
-    case STORE:
-      hit := tag_out.valid & tag_out.tag = tag_of(line.addr);
-      if hit then
-        assert holds(s, line.addr) "store hit on a line the cache does not hold";
-      end;
-      assert tag_out_set = s & row_matches(tag_out, s) "tag compare uses a stale tag row";
-      if hit then
-        assert !bank_busy "store and partial store share a bank cycle";
-        make_stale(line.addr, 0);
-        if line.be[1] then
-          make_stale(line.addr, 1);
-        end;
-        d := line.data;
-        if line.partial then
-          partial_valid := true;
-          partial_count := 2;
-          partial_set := s;
-          partial_addr := line.addr;
-          partial_wave := line.wave;
-          partial_be := line.be;
-          partial_data := data[s];
-          partial_data[0] := d[0];
-          if FIX_R5 then
-            outstanding[line.wave] := outstanding[line.wave] + 1;
-          end;
-        else
-          data[s] := d;
-          for b: byte_t do
-            dirty[s][b] := true;
-          end;
-          dirty_line[s] := true;
-          if !FIX_R5 then
-            outstanding[line.wave] := outstanding[line.wave] - 1;
-          end;
-        end;
-        compare_valid := false;
-        retire(line);
-        undefine compare_line;
-      elsif !start_buffer | !FIX_R3 then
-        if buffer_valid then
-          outstanding[buffer_wave] := outstanding[buffer_wave] - 1;
-        end;
-        make_stale(line.addr, 0);
-        if line.be[1] then
-          make_stale(line.addr, 1);
-        end;
-        buffer_valid := true;
-        buffer_wave := line.wave;
-        buffer.write := true;
-        buffer.addr := line.addr;
-        buffer.be := line.be;
-        buffer.data := line.data;
-        if FIX_R5 then
-          outstanding[line.wave] := outstanding[line.wave] + 1;
-        end;
-        compare_valid := false;
-        retire(line);
-        undefine compare_line;
-      else
-        compare_held := true;
-        raise_stop := true;
-        keep := true;
-      end;
-
-    case FENCE:
-      if outstanding[line.wave] = 0 then
-        compare_valid := false;
-        retire(line);
-        undefine compare_line;
-      else
-        compare_held := true;
-        raise_stop := true;
-        keep := true;
-      end;
-
-    case RELEASE:
-      if outstanding[line.wave] = 0 & !(exists k: set_t do dirty_line[k] end) then
-        compare_valid := false;
-        retire(line);
-        undefine compare_line;
-      else
-        compare_held := true;
-        raise_stop := true;
-        keep := true;
-      end;
-
-    case ACQUIRE:
-      if epoch = EPOCHS - 1 then
-        compare_held := true;
-        miss_state := MISS_SWEEP_WALK;
-        raise_stop := true;
-        keep := true;
-      else
-        epoch := epoch + 1;
-        for k: set_t do
-          if rows[k].valid then
-            filled_after_acquire[k] := false;
-          end;
-        end;
-        compare_valid := false;
-        retire(line);
-        undefine compare_line;
-      end;
-    end;
-  end;
-
-  if FIX_R1 & compare_valid = false then
-    undefine tag_out;
-    undefine tag_out_set;
-  end;
-
   -- Choose the line that enters tag read at this edge
-  next_valid := false;
-  from_queue := false;
+  can_issue := (!squash | !FIX_SQUASH) & !store_hold & start_miss = MISS_IDLE;
+  from_held := can_issue & held_pending;
+  from_replay := can_issue & !held_pending & replay_pending;
+  from_line := can_issue & !held_pending & !replay_pending & line_valid;
+  issued := from_held | from_replay | from_line;
   undefine next_line;
-  if !start_stop & gap = 0 then
-    if replay_count > 0 then
-      next_line := replay[0];
-      next_valid := true;
-    elsif queue_count > 0 then
-      next_line := slot_line[queue_head];
-      next_valid := true;
-      from_queue := true;
-    end;
-  end;
-  if gap > 0 then
-    gap := gap - 1;
+  if from_held then
+    next_line := held_line;
+  elsif from_replay then
+    next_line := replay_line;
+  elsif from_line then
+    next_line := line_reg;
   end;
 
-  if raise_stop then
-    -- Squash the lines behind a new stop and keep them for re-issue
-    stop := true;
-    if next_valid & from_queue then
-      if !FIX_R5 & next_line.op = STORE then
+  -- Keep the squashed line for replay
+  if squash & cmp_valid then
+    replay_pending := true;
+    replay_line := cmp_line;
+  elsif from_replay then
+    replay_pending := false;
+    undefine replay_line;
+  end;
+
+  -- Mark the held line for replay once its stop is registered
+  if held_stop then
+    held_pending := true;
+  elsif from_held then
+    held_pending := false;
+    held_valid := false;
+    undefine held_line;
+  end;
+
+  -- Load the compare register and read the tag row
+  if issued then
+    assert !tag_busy "pipeline and miss unit share a tag cycle";
+    if memory_op(next_line) & (FIX_R1 | from_line) then
+      tag_out := rows[set_of(next_line.addr)];
+      tag_out_set := set_of(next_line.addr);
+    end;
+    if next_line.op = STORE then
+      next_line.data := store_data(next_line);
+      if !FIX_R5 then
         outstanding[next_line.wave] := outstanding[next_line.wave] + 1;
       end;
-      if !FIX_GAP & next_line.partial then
-        gap := 2;
-      end;
-      line := pop_queue();
-      push_replay_front(line);
     end;
-    if read_valid then
-      line := read_line;
-      if !FIX_R1 & keep & memory_op(line) then
-        tag_out := rows[set_of(line.addr)];
-        tag_out_set := set_of(line.addr);
-        line.keep_row := true;
-      end;
-      push_replay_front(line);
-      read_valid := false;
-      undefine read_line;
-    end;
-  elsif !start_stop then
-    -- Advance tag read to tag compare
-    if read_valid then
-      assert !tag_busy "pipeline and miss unit share a tag cycle";
-      if !read_line.keep_row & memory_op(read_line) then
-        tag_out := rows[set_of(read_line.addr)];
-        tag_out_set := set_of(read_line.addr);
-      end;
-      read_line.keep_row := false;
-      if read_line.op = STORE then
-        read_line.data := store_data(read_line);
-      end;
-      compare_valid := true;
-      compare_held := false;
-      compare_line := read_line;
-    end;
-    read_valid := false;
-    undefine read_line;
+    cmp_valid := true;
+    cmp_done := from_held;
+    cmp_line := next_line;
+  else
+    cmp_valid := false;
+    cmp_done := false;
+    undefine cmp_line;
+  end;
+  squash := stop | (partial & FIX_GAP) | (store_link & no_room & FIX_R3);
+  held_stop := stop;
+  store_hold := (store_link & no_room & FIX_R3) | (store_hold & start_pending & !move);
 
-    if next_valid then
-      if from_queue then
-        line := pop_queue();
-        if !FIX_R5 & line.op = STORE then
-          outstanding[line.wave] := outstanding[line.wave] + 1;
-        end;
-      else
-        line := pop_replay();
-      end;
-      if line.partial & (from_queue | FIX_GAP) then
-        gap := 2;
-      end;
-      read_valid := true;
-      read_line := line;
+  -- Load the coalesced line register from the queue head
+  if from_line | !line_valid then
+    if queue_count > 0 then
+      line_valid := true;
+      line_reg := pop_queue();
+    else
+      line_valid := false;
+      undefine line_reg;
     end;
   end;
 
@@ -896,12 +949,18 @@ end;
 invariant "dirty-line bit matches the byte-dirty bits"
   forall s: set_t do
     dirty_line[s] = (exists b: byte_t do dirty[s][b] end)
+    | ((miss_state = MISS_STEP_TAG | miss_state = MISS_STEP_SEND) & step_set = s)
   end;
 
 invariant "credits conserved"
-  credits + l2_count = CREDITS;
+  credits + l2_count + (step_reserved ? 1 : 0) = CREDITS;
 
 invariant "valid line of the current epoch was filled after the last acquire"
   forall s: set_t do
     (rows[s].valid & rows[s].epoch = epoch) -> filled_after_acquire[s]
   end;
+
+-- A store is counted as it leaves tag compare, so the count is checked
+-- while tag compare is empty.
+invariant "scoreboard counts exactly the writes in flight"
+  !cmp_valid -> forall w: wave_t do outstanding[w] = counted_writes(w) end;
