@@ -1,6 +1,6 @@
 # Protocol models
 
-MODEL_DIR := build/protocol
+MODEL_DIR ?= build/protocol
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_CC := cc -O2 -mcx16 -pthread
@@ -8,7 +8,8 @@ MODEL_RUMUR = rumur --threads $(MODEL_THREADS)
 
 # Each model must pass with every fix on. With one fix switched off it must
 # fail, or the model no longer covers that fault.
-MODEL_FAULTS := link:R6 link:R7 pipeline:R1 pipeline:R2 pipeline:R3 pipeline:R5 pipeline:GAP
+MODEL_FAULTS := link:R6 link:R7 pipeline:R1 pipeline:R2 pipeline:R3 pipeline:R5 pipeline:GAP \
+  pipeline:SQUASH pipeline:DONE pipeline:DRAIN pipeline:RESERVE
 
 .PHONY: model model-pass model-faults model-tool
 
