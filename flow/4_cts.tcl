@@ -184,26 +184,8 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $delay_cells
 
-# Buffer the ports that hold repair and the scan order left bare, so that every
-# port meets a buffer
-set bare_ports 0
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
-    incr bare_ports
-  }
-}
-puts "cts: $bare_ports bare ports buffered"
+# Buffer the ports that hold repair, the scan order and the clock tree left bare
+puts "cts: [buffer_bare_ports] bare ports buffered"
 detailed_placement
 check_placement
 

@@ -12,9 +12,11 @@ estimate_parasitics -global_routing
 # Repair on global routes. Setup and hold are repaired together, because a
 # setup repair alone is taken back where it costs hold at the macro pins. A
 # later round mends the nets that the one before sent around on rerouting.
+# Slews keep a margin, because extraction read the scan enable tree 3% over
+# the limit where global routes had it just under.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design {*}$repair_design_args
+  repair_design -slew_margin $route_slew_margin {*}$repair_design_args
   repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental
@@ -22,6 +24,14 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   puts [format "route: repair round %d, setup WNS %.1f ps, hold WNS %.1f ps" $round \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+
+# Buffer the ports that the repairs left bare, where they put inverters
+# behind inputs or gave an output driver more loads
+global_route -start_incremental
+puts "route: [buffer_bare_ports] bare ports buffered"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_stage 5_1_global_route
 save_stage 5_1_global_route
 

@@ -39,6 +39,38 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# Buffer every port whose net meets anything but a buffer, as the electrical
+# sign-off check asks. An output gets a buffer of its own, since its driver may
+# feed logic too.
+proc buffer_bare_ports {} {
+  global port_buffer
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+  }
+  return $count
+}
+
 proc set_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -104,7 +104,6 @@ set spare_cells {
 }
 set spare_offset 6.0
 set port_buffer BUFx2_ASAP7_75t_L
-set clock_ports {clk scan_clk}
 
 # Clock tree
 set cts_root_buffer BUFx24_ASAP7_75t_L
@@ -125,6 +124,8 @@ set route_adjustment 0.25
 set route_wns_limit -60
 set route_iterations 64
 set route_repair_rounds 3
+set route_slew_margin 10
+set routed_hold_margin 2
 
 # Timing groups reported at every stage
 set leader_loop_endpoints {u_coalescer.lanes_done* u_coalescer.line_* u_coalescer.g_lane*lane_mask*}
