@@ -290,6 +290,16 @@ queue entries, the crossbar and return pipeline registers, and the link data
 registers. Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold at
 SS and FF.
 
+A gate whose registers spread along a whole edge (the link fill and write
+data, the store-miss buffer, the replay registers) is copied at layout for
+each cluster of up to 256 registers, so that no gated branch needs more than
+three levels below its gate and the tree stays near 430 ps at SS and 270 ps
+at FF. The inputs have a minimum delay of 0 ps from the mean clock arrival,
+while their queue and link registers are captured late, so each input must
+carry about 5% of twice the insertion delay, plus the 8 ps uncertainty and
+the hold time, in delay cells: about 40 ps at FF, which takes two HB delay
+cells an input.
+
 Every flop is a scan flop. The 20,000 flops form 16 chains of about 1,250,
 stitched by location after the first global placement, with the chain ends
 on the south edge. One shift takes 1,250 x 10 ns = 12.5 us. No chain ends on
