@@ -7,7 +7,12 @@ clocks and power, and the design's own hazards. Each fault below was shown
 with its failing case, and the plan was then fixed. Rows R1 to R10 are the
 faults of that review. Rows S1 to S5 are cases found on a second reading of
 the plan, which the specification now settles. Row F1 is a change of the
-first floorplan that the layout runs made necessary.
+first floorplan that the layout runs made necessary. Rows A1 to A3 come
+from a review of the implementation's own changes to the plan (the dirty
+masks in rows, the store rule, the FENCE and RELEASE replay, the squash that
+makes the partial-store gap, the credit reserved by a write-back step and the
+8-bank variant), made in the same way from the requirements and the
+documents alone.
 
 Each row names the bench tests that cover it, as the testbench names them,
 with the run that holds them (its plusargs). All ten runs of the bench were
@@ -180,6 +185,36 @@ layout run records instead.
        check record
      - Setup on global routes +6.2 ps, against -80.2 ps for the
        facing pairs. The floorplan check record is pending
+   * - A1
+     - Store hits that stay in the L1 issue at half rate while the credit
+       counter is at zero, because the store gate at the entry to tag read
+       counted every issued store as link-bound. Four full-line STORE_W hits
+       accepted back to back issue two cycles apart and sh_req_ready falls
+     - medium
+     - A link-bound store that finds no credit for the writes ahead of it
+       stops the lines behind it from tag compare and waits in the store
+       registers. The issue-time gate is gone
+     - Twelve store hits and a load with no credit (+test=latency),
+       write-through streams with few credits (+test=random)
+     - pass at a9afb71
+   * - A2
+     - The first record of the dirty masks in rows compared runs made with
+       two different hold repairs, and none of them was routed in detail
+     - medium
+     - The masks-in-rows layout was carried through detailed routing with
+       the committed flow, and compared with one flow
+     - Layout run records on the clean route and on the sign-off run
+     - 0 router violations at a218f93
+   * - A3
+     - The pipeline model still held the plan's rules (store held at tag
+       compare, FENCE waiting at compare, two-line squash), so its pass did
+       not cover the RTL as built
+     - medium
+     - The model follows the RTL of a9afb71, with switches for the one-line
+       squash, the done flag, the drain before a replay and the reserved
+       credit, each of which gives a counterexample
+     - make model, and the eight new cases in +test=protocol
+     - pass; eleven switches each fail
 
 The review also recomputed the rest of the plan and found it sound: the
 address split and tag word, the bank and dirty-mask mapping, the pairing at
