@@ -12,11 +12,9 @@ estimate_parasitics -global_routing
 # Repair on global routes. Setup and hold are repaired together, because a
 # setup repair alone is taken back where it costs hold at the macro pins. A
 # later round mends the nets that the one before sent around on rerouting.
-# Slews keep a margin, because extraction read the scan enable tree 3% over
-# the limit where global routes had it just under.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design -slew_margin $route_slew_margin {*}$repair_design_args
+  repair_design {*}$repair_design_args
   repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental

@@ -39,6 +39,15 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# Give the cut layers the platform's via resistance, which the technology LEF
+# lacks, so that extraction counts the vias as sign-off does
+proc set_via_resistance {} {
+  global via_resistance
+  dict for {layer ohms} $via_resistance {
+    [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Buffer every port whose net meets anything but a buffer, as the electrical
 # sign-off check asks. An output gets a buffer of its own, since its driver may
 # feed logic too.
@@ -81,6 +90,7 @@ proc load_stage {stage} {
   global results_dir
   read_platform
   read_db $results_dir/$stage.odb
+  set_via_resistance
   if {[string index $stage 0] >= 4} {
     set ::clock_tree_built 1
   }

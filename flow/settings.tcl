@@ -43,6 +43,9 @@ foreach vt {L SL} {
   }
 }
 
+# Via resistances in ohm for extraction, the platform's setRC values
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
 # Floorplan
 set core_utilization 0.57
 set core_aspect 1.28
@@ -124,8 +127,8 @@ set route_adjustment 0.25
 set route_wns_limit -60
 set route_iterations 64
 set route_repair_rounds 3
-set route_slew_margin 10
-set routed_hold_margin 2
+set routed_setup_margin 5
+set routed_hold_margin 4
 
 # Timing groups reported at every stage
 set leader_loop_endpoints {u_coalescer.lanes_done* u_coalescer.line_* u_coalescer.g_lane*lane_mask*}
