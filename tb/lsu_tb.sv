@@ -94,6 +94,13 @@ module lsu_tb;
     .l2_fill_data  (l2_fill_data)
   );
 
+  typedef struct {
+    longint unsigned cycle;
+    bit              write;
+    logic [40:0]     line_addr;
+    logic [127:0]    be;
+  } sent_request_t;
+
   // run state
   lsu_ref_model    model = new();
   lsu_random       rng = new(64'd1);
@@ -128,6 +135,9 @@ module lsu_tb;
   longint unsigned progress_cycle = 0;
   int unsigned     watchdog_cycles = 4000;
   longint unsigned ready_low_samples = 0;
+  logic [31:0]     lane0_word [int unsigned];
+  bit              log_requests = 1'b0;
+  sent_request_t   request_log[$];
 
   // reset tracking: a copy of the three-stage synchronizer
   bit              stage1 = 1'b1;
@@ -231,6 +241,7 @@ module lsu_tb;
     if (log_beats) begin
       beat_cycles.push_back(cycle);
     end
+    lane0_word[expected.instruction] = sh_ret_data[31:0];
 
     // fields
     if (sh_ret_kind !== expected.kind || sh_ret_wave !== expected.wave ||
@@ -324,6 +335,9 @@ module lsu_tb;
     int          found;
     l2_request_t expected;
     progress_cycle = cycle;
+    if (log_requests) begin
+      request_log.push_back('{cycle, l2_req_write, l2_req_addr, l2_req_be});
+    end
 
     // protocol
     if (credit_count == 0) begin
@@ -831,6 +845,17 @@ module lsu_tb;
     wait_idle();
   endtask
 
+  // Instructions first to first+count-1 must be accepted at consecutive edges.
+  function automatic void check_stream(string name, int unsigned first, int unsigned count);
+    for (int unsigned k = 1; k < count; k++) begin
+      if (accept_cycle[first + k] != accept_cycle[first + k - 1] + 1) begin
+        fail($sformatf("%s: instruction %0d of %0d accepted %0d edges after the one before",
+                       name, k + 1, count, accept_cycle[first + k] - accept_cycle[first + k - 1]));
+        return;
+      end
+    end
+  endfunction
+
   //--------------------------------------------------------------------------
   // sustained coalesced traffic
 
@@ -916,10 +941,11 @@ module lsu_tb;
   endtask
 
   task automatic test_latency();
-    logic [40:0]  lines[$];
-    instruction_t instr;
-    int           worst;
-    int unsigned  first;
+    logic [40:0]     lines[$];
+    instruction_t    instr;
+    int              worst;
+    int unsigned     first;
+    longint unsigned ready_low;
 
     begin_test("latency");
     for (int k = 0; k < 4; k++) begin
@@ -966,16 +992,23 @@ module lsu_tb;
       send(full_line(OP_STORE_W, line_at(REGION_A + 35'h20 + 35'(k), 50), 5'd5, SCOPE_WAVEFRONT));
     end
     wait_idle();
+    if (credit_count != 0) begin
+      fail($sformatf("latency: %0d credits held before the local store stream", credit_count));
+    end
     first = model.instruction_count + 1;
-    for (int k = 0; k < 12; k++) begin
-      send(full_line(OP_STORE_W, lines[k % 4], 5'(k), SCOPE_WAVEFRONT));
+    ready_low = ready_low_samples;
+    for (int k = 0; k < 40; k++) begin
+      send(full_line(OP_STORE_W, lines[k % 4], 5'(k), 2'(k % 2)));
     end
-    latency_case("behind twelve store hits with no credit",
+    latency_case("behind forty store hits with no credit",
                  full_line(OP_LOAD, lines[0], 5'd3, SCOPE_WAVEFRONT), 8, worst);
-    if (accept_cycle[model.instruction_count] - accept_cycle[first] != 12) begin
-      fail($sformatf("latency: twelve store hits and a load with no credit took %0d cycles",
-                     accept_cycle[model.instruction_count] - accept_cycle[first] + 1));
+    check_stream("latency: store hits with no credit", first, 41);
+    if (ready_low_samples != ready_low) begin
+      fail($sformatf("latency: sh_req_ready low for %0d offered cycles of the local store stream",
+                     ready_low_samples - ready_low));
     end
+    $display("latency: 40 store hits and a load accepted in %0d cycles with no credit",
+             accept_cycle[model.instruction_count] - accept_cycle[first] + 1);
     u_l2.set_pool(8);
 
     // one-slot instructions with nothing to wait for, every wave
@@ -2121,6 +2154,140 @@ module lsu_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // store rule with the credit counter at zero
+
+  // Four credits go to two fills and a RELEASE walk of two lines, and none
+  // comes back, so the counter stays at zero for the local stores that follow.
+  task automatic case_store_credit_zero();
+    localparam logic [40:0] LINE_A = 41'h100;
+    localparam logic [40:0] LINE_B = 41'h141;
+    int unsigned     first;
+    int unsigned     sent_before;
+    int unsigned     accepted_before;
+    longint unsigned ready_low;
+    longint unsigned start;
+
+    // Wait for the four credits of the new link before the L2 holds back
+    // returns. begin_case can come back before the reset has reached the
+    // synchronizer, while the counter still shows the old credits.
+    start = cycle;
+    begin_case("case_store_credit_zero", 4);
+    while (up_cycle <= start || credit_count < 4) begin
+      tick(1);
+    end
+    u_l2.set_pool(0);
+    send(lane0(OP_LOAD, LINE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, LINE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(full_line(OP_STORE_W, LINE_A, 5'd0, SCOPE_WAVEFRONT));
+    send(full_line(OP_STORE_W, LINE_B, 5'd0, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    wait_idle();
+    if (credit_count != 0) begin
+      fail($sformatf("case_store_credit_zero: %0d credits left after the walk", credit_count));
+    end
+
+    // local full-line hits, one accepted at every edge and nothing sent
+    first = model.instruction_count + 1;
+    sent_before = u_l2.reads + u_l2.writes;
+    ready_low = ready_low_samples;
+    for (int k = 0; k < 64; k++) begin
+      send(full_line(OP_STORE_W, k[0] ? LINE_B : LINE_A, 5'(k), SCOPE_WAVEFRONT));
+    end
+    send(full_line(OP_LOAD, LINE_A, 5'd1, SCOPE_WAVEFRONT));
+    send(full_line(OP_LOAD, LINE_B, 5'd2, SCOPE_WAVEFRONT));
+    wait_idle();
+    check_stream("case_store_credit_zero: local hits", first, 66);
+    if (ready_low_samples != ready_low) begin
+      fail($sformatf("case_store_credit_zero: sh_req_ready low for %0d offered cycles",
+                     ready_low_samples - ready_low));
+    end
+    if (u_l2.reads + u_l2.writes != sent_before) begin
+      fail("case_store_credit_zero: local store hits sent requests");
+    end
+    $display("case_store_credit_zero: 64 local store hits and 2 loads accepted in %0d cycles",
+             accept_cycle[model.instruction_count] - accept_cycle[first] + 1);
+
+    // A full-line write-through hit waits in the buffer while local hits of
+    // other waves stream. It must be full, or its two empty slots delay them.
+    first = model.instruction_count + 1;
+    send(full_line(OP_STORE_W, LINE_A, 5'd31, SCOPE_AGENT));
+    for (int k = 0; k < 24; k++) begin
+      send(full_line(OP_STORE_W, k[0] ? LINE_A : LINE_B, 5'(k), SCOPE_WORKGROUP));
+    end
+    wait_queue(0);
+    tick(60);
+    check_stream("case_store_credit_zero: local hits behind a waiting write", first, 25);
+    if (u_l2.reads + u_l2.writes != sent_before) begin
+      fail("case_store_credit_zero: a request was sent with no credit");
+    end
+    $display("case_store_credit_zero: 25 stores accepted in %0d cycles with one write waiting",
+             accept_cycle[model.instruction_count] - accept_cycle[first] + 1);
+    u_l2.set_pool(1);
+    wait_idle();
+
+    // forty write-through stores, hits and misses, against one credit every seven cycles
+    u_l2.set_timing(1, 24, 7, 7);
+    send(config_ctrl(1'b1, 1'b1));
+    sent_before = u_l2.writes;
+    for (int k = 0; k < 40; k++) begin
+      logic [40:0] line;
+      logic [1:0]  scope;
+      case (k % 4)
+        0:       line = LINE_A;
+        1:       line = LINE_B;
+        default: line = line_at(REGION_A + 35'h300 + 35'(k % 5), 2 + k % 3);
+      endcase
+      scope = (k % 5 == 4) ? SCOPE_SYSTEM : 2'(k % 3);
+      if (k % 3 == 0) begin
+        send(words(OP_STORE_B, line, k % 24, 1 + k % 7, 5'(k), scope));
+      end else begin
+        send(full_line(OP_STORE_W, line, 5'(k), scope));
+      end
+    end
+    wait_idle();
+    if (u_l2.writes - sent_before != 40) begin
+      fail($sformatf("case_store_credit_zero: %0d writes for 40 write-through stores",
+                     u_l2.writes - sent_before));
+    end
+    $display("case_store_credit_zero: 40 write-through stores sent as %0d writes",
+             u_l2.writes - sent_before);
+
+    // six write-through stores with no credit, drained by six credits at once
+    u_l2.set_pool(0);
+    send(lane0(OP_STORE_W, LINE_B, 7'd8, rng.word(), 5'd2, SCOPE_AGENT));
+    wait_idle();
+    if (credit_count != 0) begin
+      fail($sformatf("case_store_credit_zero: %0d credits left before the six stores",
+                     credit_count));
+    end
+    sent_before = u_l2.writes;
+    accepted_before = accepted;
+    for (int k = 0; k < 6; k++) begin
+      if (k[0]) begin
+        send(words(OP_STORE_B, line_at(REGION_A + 35'h310, 9), 4 * k, 3, 5'(k), SCOPE_WAVEFRONT));
+      end else begin
+        send(full_line(OP_STORE_W, k[1] ? LINE_A : LINE_B, 5'(k), SCOPE_WAVEFRONT));
+      end
+    end
+    tick(200);
+    if (u_l2.writes != sent_before) begin
+      fail("case_store_credit_zero: a write was sent with no credit");
+    end
+    $display("case_store_credit_zero: %0d of 6 write-through stores accepted with no credit",
+             accepted - accepted_before);
+    u_l2.set_pool(6);
+    wait_idle();
+    if (u_l2.writes - sent_before != 6) begin
+      fail($sformatf("case_store_credit_zero: %0d writes for 6 write-through stores",
+                     u_l2.writes - sent_before));
+    end
+    send(config_ctrl(1'b0, 1'b1));
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("case_store_credit_zero");
+  endtask
+
+  //--------------------------------------------------------------------------
   // runs
 
   task automatic run_test(string name);
@@ -2140,6 +2307,7 @@ module lsu_tb;
         r5_fence_younger_store();
         case_partial_replay();
         case_store_then_evict();
+        case_store_credit_zero();
       end
       "corners": begin
         r4_empty_mask();
@@ -2165,6 +2333,7 @@ module lsu_tb;
       "case_coalescer_example":    case_coalescer_example();
       "case_fill_with_read":       case_fill_with_read();
       "case_test_mode_clock":      case_test_mode_clock();
+      "case_store_credit_zero":    case_store_credit_zero();
       "protocol": begin
         protocol_gap_reissue();
         protocol_r1_release();
