@@ -2153,6 +2153,282 @@ module lsu_tb;
     end_test("protocol_r7_write_through");
   endtask
 
+  // one active lane, lane i on word i of the line
+  function automatic instruction_t lane_on_word(logic [3:0] op, logic [40:0] line_addr, int lane,
+                                                logic [31:0] data, logic [4:0] wave,
+                                                logic [1:0] scope);
+    instruction_t instr;
+    instr = blank(op, scope, wave);
+    instr.mask[lane] = 1'b1;
+    instr.addr[48*lane +: 48] = {line_addr, 5'(lane), 2'b00};
+    instr.data[32*lane +: 32] = data;
+    return instr;
+  endfunction
+
+  task automatic protocol_r1_fill_replay();
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    int unsigned reads_before;
+    int unsigned last;
+    begin_case("protocol_r1_fill_replay", 8);
+    word_a = u_l2.read_line(CASE_A)[31:0];
+    word_b = u_l2.read_line(CASE_B)[31:0];
+    if (word_a === word_b) begin
+      fail("protocol_r1_fill_replay: the L2 holds the same word at A and B");
+    end
+    reads_before = u_l2.reads;
+
+    // load miss with a second load squashed behind it
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    last = model.instruction_count;
+    check_stream("protocol_r1_fill_replay", last - 1, 2);
+
+    // each load its own L2 word, one read each
+    if (lane0_word[last - 1] !== word_a || lane0_word[last] !== word_b) begin
+      fail($sformatf("protocol_r1_fill_replay: loads returned %h and %h, expected %h and %h",
+                     lane0_word[last - 1], lane0_word[last], word_a, word_b));
+    end
+    if (u_l2.reads - reads_before != 2) begin
+      fail($sformatf("protocol_r1_fill_replay: %0d reads, expected 2", u_l2.reads - reads_before));
+    end
+    $display("protocol_r1_fill_replay: %0d reads for the two loads", u_l2.reads - reads_before);
+    end_test("protocol_r1_fill_replay");
+  endtask
+
+  task automatic protocol_r2_line_hold();
+    instruction_t store;
+    logic [31:0]  word_a;
+    int unsigned  last;
+    begin_case("protocol_r2_line_hold", 8);
+    u_l2.set_timing(100, 100, 1, 12);
+    word_a = u_l2.read_line(CASE_A)[31:0];
+
+    // two misses, a full store of B held behind them, two loads behind the store
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    store = full_line(OP_STORE_W, CASE_B, 5'd0, SCOPE_WAVEFRONT);
+    for (int i = 0; i < LANES; i++) begin
+      store.data[32*i +: 32] = 32'h1122_0000 + 32'(i);
+    end
+    send(store);
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    last = model.instruction_count;
+
+    // the later loads see the store and the L2 word of A
+    $display("protocol_r2_line_hold: second LOAD B returned %h, second LOAD A %h",
+             lane0_word[last - 1], lane0_word[last]);
+    if (lane0_word[last - 1] !== 32'h1122_0000 || lane0_word[last] !== word_a) begin
+      fail($sformatf("protocol_r2_line_hold: loads returned %h and %h, expected 11220000 and %h",
+                     lane0_word[last - 1], lane0_word[last], word_a));
+    end
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("protocol_r2_line_hold");
+  endtask
+
+  task automatic protocol_r5_squashed_store();
+    int worst;
+    begin_case("protocol_r5_squashed_store", 8);
+
+    // RELEASE, then a store miss squashed behind it
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    send(lane0(OP_STORE_W, CASE_B, 7'd0, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    check_stream("protocol_r5_squashed_store", model.instruction_count - 1, 2);
+
+    // nothing of wave 0 is left outstanding
+    worst = 0;
+    latency_case("FENCE after the squashed store", sync_op(OP_FENCE, SCOPE_WAVEFRONT, 5'd0), 8,
+                 worst);
+    end_test("protocol_r5_squashed_store");
+  endtask
+
+  task automatic protocol_gap_partial_hit();
+    logic [31:0] word_a;
+    int          worst;
+    begin_case("protocol_gap_partial_hit", 8);
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    word_a = lane0_word[model.instruction_count];
+
+    // partial store hit and a load of the same word back to back
+    worst = 0;
+    send(lane0(OP_STORE_B, CASE_A, 7'd0, 32'h5A, 5'd1, SCOPE_WAVEFRONT));
+    latency_case("load behind a partial store hit",
+                 lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT), 10, worst);
+    check_stream("protocol_gap_partial_hit", model.instruction_count - 1, 2);
+    if (lane0_word[model.instruction_count] !== {word_a[31:8], 8'h5A}) begin
+      fail($sformatf("protocol_gap_partial_hit: load returned %h, expected %h",
+                     lane0_word[model.instruction_count], {word_a[31:8], 8'h5A}));
+    end
+    end_test("protocol_gap_partial_hit");
+  endtask
+
+  task automatic protocol_squash_issue();
+    logic [31:0] word_b;
+    int unsigned last;
+    begin_case("protocol_squash_issue", 8);
+    word_b = u_l2.read_line(CASE_B)[31:0];
+    request_log.delete();
+    log_requests = 1'b1;
+
+    // partial store miss, a load squashed behind it, and a second partial store miss
+    send(lane0(OP_STORE_B, CASE_A, 7'd0, rng.word(), 5'd1, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_STORE_B, CASE_A, 7'd1, rng.word(), 5'd1, SCOPE_WAVEFRONT));
+    wait_idle();
+    log_requests = 1'b0;
+    last = model.instruction_count;
+    check_stream("protocol_squash_issue", last - 2, 3);
+
+    // link order: write A byte 0, read B, write A byte 1
+    foreach (request_log[k]) begin
+      $display("protocol_squash_issue: cycle %0d %s", request_log[k].cycle,
+               request_text(request_log[k].write, 1'b0, request_log[k].line_addr,
+                            request_log[k].be));
+    end
+    if (request_log.size() != 3) begin
+      fail($sformatf("protocol_squash_issue: %0d requests, expected 3", request_log.size()));
+    end else if (!(request_log[0].write && request_log[0].line_addr == CASE_A &&
+                   request_log[0].be == 128'h1) ||
+                 !(!request_log[1].write && request_log[1].line_addr == CASE_B) ||
+                 !(request_log[2].write && request_log[2].line_addr == CASE_A &&
+                   request_log[2].be == 128'h2)) begin
+      fail("protocol_squash_issue: requests not in the order write A byte 0, read B, write A byte 1");
+    end
+    if (lane0_word[last - 1] !== word_b) begin
+      fail($sformatf("protocol_squash_issue: LOAD B returned %h, expected %h", lane0_word[last - 1],
+                     word_b));
+    end
+    end_test("protocol_squash_issue");
+  endtask
+
+  task automatic protocol_done_release();
+    int unsigned last;
+    begin_case("protocol_done_release", 8);
+    watchdog_cycles = 1000;
+    request_log.delete();
+    log_requests = 1'b1;
+
+    // partial store miss, RELEASE and a load back to back
+    send(lane0(OP_STORE_B, CASE_A, 7'd0, rng.word(), 5'd1, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    log_requests = 1'b0;
+    watchdog_cycles = 4000;
+    last = model.instruction_count;
+    check_stream("protocol_done_release", last - 2, 3);
+
+    // one RELEASE beat after the write of A, then the load
+    if (request_log.size() == 0 || !request_log[0].write ||
+        first_beat_cycle[last - 1] <= request_log[0].cycle ||
+        first_beat_cycle[last] <= first_beat_cycle[last - 1]) begin
+      fail("protocol_done_release: the RELEASE beat does not come between the write of A and the load beat");
+    end
+    $display("protocol_done_release: write of A at cycle %0d, RELEASE beat at %0d, load beat at %0d",
+             request_log.size() > 0 ? request_log[0].cycle : 0, first_beat_cycle[last - 1],
+             first_beat_cycle[last]);
+    end_test("protocol_done_release");
+  endtask
+
+  task automatic protocol_drain_fence();
+    int unsigned last;
+    begin_case("protocol_drain_fence", 2);
+    u_l2.set_timing(1, 24, 200, 200);
+    request_log.delete();
+    log_requests = 1'b1;
+
+    // three store misses of one wave on two credits, then its FENCE
+    for (int lane = 0; lane < 3; lane++) begin
+      send(lane_on_word(OP_STORE_W, CASE_B, lane, rng.word(), 5'd0, SCOPE_WAVEFRONT));
+    end
+    send(sync_op(OP_FENCE, SCOPE_WAVEFRONT, 5'd0));
+    wait_idle();
+    log_requests = 1'b0;
+    last = model.instruction_count;
+
+    // the third write waits for a returned credit, the FENCE for the third write
+    if (request_log.size() != 3) begin
+      fail($sformatf("protocol_drain_fence: %0d requests, expected 3", request_log.size()));
+    end else begin
+      $display("protocol_drain_fence: writes at cycles %0d, %0d and %0d, FENCE beat at %0d",
+               request_log[0].cycle, request_log[1].cycle, request_log[2].cycle,
+               first_beat_cycle[last]);
+      if (request_log[2].cycle < request_log[1].cycle + 150) begin
+        fail("protocol_drain_fence: the third write did not wait for a returned credit");
+      end
+      if (first_beat_cycle[last] <= request_log[2].cycle) begin
+        fail("protocol_drain_fence: the FENCE beat came before the third write was sent");
+      end
+    end
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("protocol_drain_fence");
+  endtask
+
+  task automatic protocol_walk_credit();
+    instruction_t store;
+    logic [7:0]   byte0;
+    logic [7:0]   byte1;
+    int unsigned  last;
+    begin_case("protocol_walk_credit", 2);
+
+    // fill A and B, then a walk of A whose credit the L2 keeps
+    send(lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    send(lane0(OP_LOAD, CASE_B, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT));
+    wait_idle();
+    u_l2.set_pool(1);
+    byte0 = rng.word()[7:0];
+    send(lane0(OP_STORE_B, CASE_A, 7'd0, {24'h0, byte0}, 5'd1, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    wait_idle();
+    if (credit_count != 1) begin
+      fail($sformatf("protocol_walk_credit: %0d credits before the second walk, expected 1",
+                     credit_count));
+    end
+
+    // two dirty lines on one credit, the next one returned 100 cycles later
+    u_l2.set_timing(1, 24, 100, 100);
+    request_log.delete();
+    log_requests = 1'b1;
+    store = full_line(OP_STORE_W, CASE_B, 5'd0, SCOPE_WAVEFRONT);
+    send(store);
+    byte1 = rng.word()[7:0];
+    send(lane0(OP_STORE_B, CASE_A, 7'd1, {16'h0, byte1, 8'h0}, 5'd1, SCOPE_WAVEFRONT));
+    send(sync_op(OP_RELEASE, SCOPE_AGENT, 5'd0));
+    wait_idle();
+    log_requests = 1'b0;
+    last = model.instruction_count;
+
+    // the second write-back waits for the credit, the beat for both
+    if (request_log.size() != 2) begin
+      fail($sformatf("protocol_walk_credit: %0d requests in the second walk, expected 2",
+                     request_log.size()));
+    end else begin
+      $display("protocol_walk_credit: write-backs at cycles %0d and %0d, RELEASE beat at %0d",
+               request_log[0].cycle, request_log[1].cycle, first_beat_cycle[last]);
+      if (request_log[1].cycle < request_log[0].cycle + 90) begin
+        fail("protocol_walk_credit: the second write-back did not wait for the returned credit");
+      end
+      if (first_beat_cycle[last] <= request_log[1].cycle) begin
+        fail("protocol_walk_credit: the RELEASE beat came before the second write-back");
+      end
+    end
+
+    // stored bytes in the L2
+    if (u_l2.read_line(CASE_A)[15:0] !== {byte1, byte0} ||
+        u_l2.read_line(CASE_B) !== store.data) begin
+      fail("protocol_walk_credit: the L2 lines of A and B do not hold the stored bytes");
+    end
+    u_l2.set_pool(8);
+    u_l2.set_timing(1, 24, 1, 12);
+    end_test("protocol_walk_credit");
+  endtask
+
   //--------------------------------------------------------------------------
   // store rule with the credit counter at zero
 
@@ -2343,6 +2619,14 @@ module lsu_tb;
         protocol_r5_fence();
         protocol_r6_stale_fill();
         protocol_r7_write_through();
+        protocol_r1_fill_replay();
+        protocol_r2_line_hold();
+        protocol_r5_squashed_store();
+        protocol_gap_partial_hit();
+        protocol_squash_issue();
+        protocol_done_release();
+        protocol_drain_fence();
+        protocol_walk_credit();
       end
       "case_every_set":            case_every_set();
       "case_plru_every_set":       case_plru_every_set();
