@@ -27,6 +27,8 @@ were taken, so the checks below are all it had judged.
            fail hold/func/FF: -8.3e-05 ns, u_store_miss_buffer.send_data[902] to u_l2_link.l2_req_wdata[902]; 1 of 44860 endpoints
    PASS  corners      11 of 11 items passed
    PASS  parasitics   3 of 3 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
 
 Setup passed in both modes at both corners. The worst clock path at the slow
 corner in the functional mode has +34.4 ps (u_issue.replay_pending into the
@@ -44,11 +46,11 @@ scan-enable tree are for the routed repair. The flow of c744423 keeps 4 ps of
 hold and a 10% slew margin in that repair, but its layout has not been
 signed off.
 
-The bench and coverage checks of this run failed on one test, r1_stale_row in
+The bench, coverage and mutant checks of this run failed on one test, r1_stale_row in
 the hazards run. They read the bench from the working tree, which held an
 uncommitted edit of the bench while the run went on. The bench of commit
 114a5c6 passes every run in the CI step (bench and mutants, from a fresh
-clone), so those two results are not counted here. crossings failed
+clone), so those three results are not counted here. crossings failed
 on 2 of its 4 items, and the failing items were not read before these lines
 were taken. Not judged yet: clocks, sdc, constrained, exceptions, drc,
-gatesim, mutants, goals, faults and record.
+gatesim, goals, faults and record.

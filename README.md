@@ -37,7 +37,7 @@ fast corners. The sign-off command's own figures are in the last rows.
 | Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations; 8 M7 bands, 33.4% of the core width | route and floorplan check, a218f93 |
 | Static IR drop | at most 3% a rail | 3.78% VDD, 3.27% VSS, at the dirty-mask macros (missed) | whole sign-off run on a218f93 |
 | Sign-off timing | setup and hold, both modes, SS and FF | setup met (+34.4 ps at SS, func), hold -0.08 ps on 1 of 44,860 endpoints at FF | whole sign-off run on a218f93 |
-| Sign-off | SIGNOFF PASS | not reached: ir, slack, electrical and crossings fail; placement, structure, grid, lvs, equiv, rtl, power, corners and parasitics pass; the rest was not judged when the session's run was read | whole sign-off run on a218f93, runs record "First whole sign-off run" |
+| Sign-off | SIGNOFF PASS | not reached: ir, slack, electrical and crossings fail; placement, structure, grid, lvs, equiv, rtl, power, corners, parasitics, macros and routing pass; the rest was not judged when the session's run was read | whole sign-off run on a218f93, runs record "First whole sign-off run" |
 
 
 ## Status
