@@ -46,11 +46,16 @@ scan-enable tree are for the routed repair. The flow of c744423 keeps 4 ps of
 hold and a 10% slew margin in that repair, but its layout has not been
 signed off.
 
-The bench, coverage and mutant checks of this run failed on one test, r1_stale_row in
+The bench, coverage, mutant and gate-level checks of this run failed on one
+run, r1_stale_row in
 the hazards run. They read the bench from the working tree, which held an
-uncommitted edit of the bench while the run went on. The bench of commit
+uncommitted edit of the bench while the run went on; at gate level that edit's
+new case (case_store_credit_zero) hung on its watchdog on the synthesized and
+the final netlist alike, and every other run passed there from all four
+starts. The bench of commit
 114a5c6 passes every run in the CI step (bench and mutants, from a fresh
-clone), so those three results are not counted here. crossings failed
+clone), so those results are not counted here. The committed bench has
+not yet been run at gate level. crossings failed
 on 2 of its 4 items, and the failing items were not read before these lines
 were taken. Not judged yet: clocks, sdc, constrained, exceptions, drc,
-gatesim, goals, faults and record.
+goals, faults and record.
