@@ -76,7 +76,9 @@ Open:
   moved), one hold endpoint at the fast corner (-0.08 ps), four slews on the
   scan-enable tree (2.4 ps over) and two items of the reset crossings. Its
   timing, DRC, mutant and gate-level checks had not all finished when it was
-  read. Each miss stands in `tb/pending` with its figure.
+  read. Its bench, coverage, mutant and gate-level checks read an uncommitted
+  bench edit and must be run again. Each miss stands in `tb/pending` with its
+  figure.
 - RTL freeze is not declared yet, so coverage is not in CI (it passes at
   99.7% of lines and 99.6% of branches).
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
