@@ -17,7 +17,7 @@ buffer_ports -outputs -buffer_cell $port_buffer
 
 # Repair slew, load and setup
 estimate_parasitics -placement
-repair_design {*}$repair_design_args
+repair_limits
 detailed_placement
 run_hook place
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 # later round mends the nets that the one before sent around on rerouting.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design {*}$repair_design_args
+  repair_limits
   repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental
@@ -45,6 +45,16 @@ detailed_route -output_drc $results_dir/reports/5_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_iterations
+
+# Time the ports against the routed clock tree. The reference of the port
+# budgets is chosen when the constraints are read, so they are read again on
+# the extracted wires before the routed repairs.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_route.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $results_dir/5_route.spef
+}
+read_constraints
 run_hook route
 
 check_placement

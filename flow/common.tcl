@@ -39,6 +39,16 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# Repair slew, load and fanout, on the scan enable tree too. Under the case
+# analysis of the functional constraints the timer gives the scan_en nets no
+# real slew, so it is lifted for the repair and set back to 0.
+proc repair_limits {} {
+  global repair_design_args
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$repair_design_args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Give the cut layers the platform's via resistance, which the technology LEF
 # lacks, so that extraction counts the vias as sign-off does
 proc set_via_resistance {} {
