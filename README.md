@@ -12,7 +12,7 @@ placed 40 times on the chiplet.
 
 <img src="doc/layout.png" alt="Layout of mahimahi_lsu" width="320">
 
-The picture shows the routed block as the flow of commit c744423 lays it out: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, the clock wires, and the M7 bands kept free for the chiplet's north-south routes.
+The picture shows the routed block as the flow of commit e2f6a78 lays it out: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, the clock wires, and the M7 bands kept free for the chiplet's north-south routes.
 
 ## Targets and results
 
