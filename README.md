@@ -36,7 +36,7 @@ fast corners. The sign-off command's own figures are in the last rows.
 | Utilization | 57% at the start | 57.0% at floorplan, 66.7% final (cells and macros over the core) | floorplan check; final stage |
 | Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations; 8 M7 bands, 33.4% of the core width | route and floorplan check, a218f93 |
 | Static IR drop | at most 3% a rail | 3.78% VDD, 3.27% VSS, at the dirty-mask macros (missed) | whole sign-off run on a218f93 |
-| Sign-off timing | setup and hold, both modes, SS and FF | setup met (+34.4 ps at SS, func), hold -0.08 ps on 1 of 44,860 endpoints at FF | whole sign-off run on a218f93 |
+| Sign-off timing | setup and hold, both modes, SS and FF | a218f93: setup met (+34.4 ps at SS, func), hold -0.08 ps on 1 of 44,860 endpoints at FF. e2f6a78: every setup, hold, slew and load item passes | whole sign-off run on a218f93; slack and electrical run on e2f6a78 |
 | Sign-off | SIGNOFF PASS | not reached: ir, slack, electrical and crossings fail; placement, structure, grid, lvs, equiv, rtl, power, corners, parasitics, macros and routing pass; the rest was not judged when the session's run was read | whole sign-off run on a218f93, runs record "First whole sign-off run" |
 
 
@@ -74,7 +74,9 @@ Open:
 - The whole sign-off run on a218f93 fails on static IR drop (3.78% against 3%
   at the dirty-mask macros, whose macro grid was not re-derived after they
   moved), one hold endpoint at the fast corner (-0.08 ps), four slews on the
-  scan-enable tree (2.4 ps over) and two items of the reset crossings. Its
+  scan-enable tree (2.4 ps over) and two items of the reset crossings. The
+  flow of e2f6a78 clears the hold and slew misses (its slack and electrical
+  checks pass); IR drop and crossings were not run again. Its
   timing, DRC, mutant and gate-level checks had not all finished when it was
   read. Its bench, coverage, mutant and gate-level checks read an uncommitted
   bench edit and must be run again. Each miss stands in `tb/pending` with its
