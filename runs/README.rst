@@ -191,3 +191,57 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 26,331 tracks over the adjusted capacity
      - 0
      - 20,037
+   * - full_rows_estimates, `route_signoff <route_signoff.rst>`_
+     - 91,767
+     - GDS
+     - +11.9 extracted
+     - 0
+     - +5.9 extracted
+     - 19,892 tracks over the adjusted capacity
+     - 0
+     - 19,267
+   * - full_rows_ports, same record
+     - 91,767
+     - GDS
+     - -15.7 extracted
+     - -28.8 extracted
+     - +4.3 extracted
+     - 22,049 tracks over the adjusted capacity
+     - 0
+     - 19,220
+   * - full_rows_routed_repair, same record
+     - 91,767
+     - GDS
+     - +20.4 extracted without vias
+     - 0
+     - +4.5 extracted without vias
+     - 22,049 tracks over the adjusted capacity
+     - 0
+     - 19,221
+   * - full_rows_slew_aim, same record
+     - 91,767
+     - GDS
+     - +30.3 extracted
+     - 0
+     - +4.2 extracted
+     - not recorded
+     - 0
+     - 19,925
+   * - full_rows_vias, same record
+     - 91,767
+     - GDS
+     - +24.7 extracted
+     - 0
+     - +4.5 extracted
+     - 20,164 tracks over the adjusted capacity
+     - 0
+     - 19,155
+   * - full_rows_final, same record
+     - 91,767
+     - GDS
+     - +9.9 extracted
+     - 0
+     - +6.3 extracted
+     - 23,205 tracks over the adjusted capacity
+     - 0
+     - 19,222
