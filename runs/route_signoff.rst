@@ -162,9 +162,9 @@ earlier layout, under which nothing fails now:
      - +5.0 ps (FF)
 
 Slack and electrical took 26 minutes. The clocks check did not finish. Its
-audit of the port paths had reached 467 of about 6,000 ports after
-25 minutes, and the run was stopped, so the port skew of this layout is not
-signed off. The flow's own extraction puts the port registers within
+audit of the port paths had reached 507 of about 6,000 ports after
+26 minutes, about 20 a minute, and the run was stopped, so the port skew of
+this layout is not signed off. The flow's own extraction puts the port registers within
 31.3 ps of the mean clock arrival, against the 45 ps (5% of the period) that
 the check allows.
 
