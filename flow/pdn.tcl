@@ -30,7 +30,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 
-# Reach the macros' M4 supply pins from the M5 straps above them
+# Give each dirty mask its own fine M5 straps. A mask draws about 7 mW in the
+# workload, and through the core straps alone, with few vias to its M4 pins,
+# it dropped 3.8% of the supply.
+define_pdn_grid -name dirty_masks -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid dirty_masks -layer M5 -width [dict get $mask_m5_strap width] \
+  -pitch [dict get $mask_m5_strap pitch] -offset [dict get $mask_m5_strap offset]
+add_pdn_connect -grid dirty_masks -layers {M4 M5}
+add_pdn_connect -grid dirty_masks -layers {M5 M6}
+
+# Reach the other macros' M4 supply pins from the M5 straps above them
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}

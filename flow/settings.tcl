@@ -87,6 +87,7 @@ set m6_strap {width 0.288 pitch 5.4 offset 1.35}
 set m8_strap [list width 1.6 pitch 21.6 \
   offset [expr {[dict get $m6_strap offset] + [dict get $m6_strap pitch] / 4}]]
 set m9_strap {width 1.6 spacing 1.6}
+set mask_m5_strap {width 0.216 pitch 1.08 offset 0.54}
 set upper_cut_pitch 0.12
 
 # Placement and scan
