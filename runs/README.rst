@@ -245,3 +245,12 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 23,205 tracks over the adjusted capacity
      - 0
      - 19,222
+   * - full_rows_mask_grid, `route_signoff <route_signoff.rst>`_ and `ir_mask_grid <ir_mask_grid.rst>`_
+     - 91,767
+     - GDS
+     - +10.2 extracted
+     - 0
+     - +7.9 extracted
+     - 29,319 tracks over the adjusted capacity
+     - 0
+     - 19,409

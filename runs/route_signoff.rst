@@ -168,3 +168,59 @@ this layout is not signed off. The flow's own extraction puts the port registers
 31.3 ps of the mean clock arrival, against the 45 ps (5% of the period) that
 the check allows.
 
+Final layout with the mask grid
+-------------------------------
+
+The whole sign-off run of the layout of a218f93 then showed the static drop
+at the dirty masks over its limit (record on the static drop at the dirty
+masks). The final layout adds a macro grid over each mask. Its fine M5
+straps cost routes over the masks, and the flow figures came down somewhat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (netlist of 91,767 cells)
+     - Setup WNS, TNS
+     - Hold WNS
+     - Leader loop
+     - Tag to bank
+     - Cells
+   * - Placement
+     - +44.7 ps, 0
+     - ideal clocks
+     - +71.5 ps
+     - +76.4 ps
+     - 109,540
+   * - Clock tree (13,813 hold buffers)
+     - +11.2 ps, 0
+     - +10.0 ps
+     - +22.1 ps
+     - +21.4 ps
+     - 125,542
+   * - Global routes
+     - -22.6 ps, -147.4 ps
+     - +6.8 ps
+     - +12.5 ps
+     - -9.9 ps
+     - 131,445
+   * - Extracted, after detailed routing
+     - +10.2 ps, 0
+     - +7.9 ps
+     - +17.0 ps
+     - +36.1 ps
+     - 131,445
+
+Global routes end 24,940 gcell edges (29,319 tracks) over the adjusted
+capacity, 2,445 tracks over 115%, all with free tracks, and detailed routing
+ends with no violation. The run took 534 s from floorplan to GDS: 23 s
+floorplan, 85 s placement, 91 s clock tree, 128 s global routes and repair,
+160 s detailed routing and routed repair, 45 s final stage and GDS.
+
+The tree builder's repair of the routed clock tree kept a round in the first
+run with the mask grid, and left the head of a scan chain
+(u_tag_stage.hit_way[1]) 47.8 ps from the mean at the slow corner. The route
+hook no longer calls it. Without it the worst port register lies 45.0 ps from
+the mean at the slow corner by the flow's own extraction (a group of lane 26
+queue registers), exactly at the limit, and 28.7 ps at the fast one. This is
+the narrowest margin of the layout, and the clocks check has not judged it.
+
