@@ -241,6 +241,8 @@ M9           Vertical strap pairs, supply   1.6 with 1.6 spacing, one pair
              pins                           per 25.62 um band period
 Macro grids  M5 straps reach the macros'
              M4 supply pins
+Dirty masks  M5 straps of their own over    0.216, pitch 1.08
+             each mask
 ============ ============================== ===============================
 
 The M9 pairs lie between the M7 bands, so the M6 to M9 via stacks, and with
@@ -261,7 +263,10 @@ Total              41.4         65.7
 ============ ===== ============ ===========================
 
 The banks draw three quarters of the macro current and sit at the north and
-south edges, where three M5 strap pairs cross each bank. The cells' power
+south edges, where three M5 strap pairs cross each bank. In the workload a
+dirty mask draws about 6.9 mW, its Liberty power at the workload's activity
+with the 0.8 mW added, and only one or two core M5 straps of each net cross
+it, so each mask has fine M5 straps of its own down to its M4 pins. The cells' power
 comes from the activity of the sustained workload run. The drop is measured
 at sign-off and recorded in runs/.
 
