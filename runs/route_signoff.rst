@@ -224,3 +224,31 @@ the mean at the slow corner by the flow's own extraction (a group of lane 26
 queue registers), exactly at the limit, and 28.7 ps at the fast one. This is
 the narrowest margin of the layout, and the clocks check has not judged it.
 
+Slack and electrical passed on this layout, all 36 and all 13 items, in
+26 minutes. The worst setup path at the slow corner starts at
+u_issue.replay_pending, and the worst hold path at the fast corner is an
+input of lane 26 into its queue register, the group that lies furthest from
+the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - func, SS
+     - +24.5 ps
+     - +18.9 ps
+   * - func, TT
+     - +151.3 ps
+     - +13.7 ps
+   * - func, FF
+     - +211.0 ps
+     - +7.4 ps
+   * - shift, every corner
+     - over 6 ns
+     - +7.7 ps (FF)
+
+The clocks check ran with them and was stopped again in its audit of the
+port paths, so the port skew stays unjudged.
+
