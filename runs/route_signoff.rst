@@ -249,6 +249,6 @@ the mean clock arrival:
      - over 6 ns
      - +7.7 ps (FF)
 
-The clocks check ran with them and was stopped again in its audit of the
-port paths, so the port skew stays unjudged.
+The clocks check ran with them and was stopped again during its audit, so
+the port skew stays unjudged.
 
