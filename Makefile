@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include scripts/gatesim.mk
 -include tools/gatesim.mk
+-include flow/views.mk
 
 RESULTS_DIR ?= build/lsu
 SYNTH_NETLIST := build/lsu/1_synth.v
