@@ -79,7 +79,7 @@ Open:
   checks pass); IR drop and crossings were not run again. Its
   timing, DRC, mutant and gate-level checks had not all finished when it was
   read. Its bench, coverage, mutant and gate-level checks read an uncommitted
-  bench edit and must be run again. Each miss stands in `tb/pending` with its
+  bench edit and must be run again. Each miss stands in `signoff/pending` with its
   figure.
 - RTL freeze is not declared yet, so coverage is not in CI (it passes at
   99.7% of lines and 99.6% of branches).
@@ -92,7 +92,7 @@ Open:
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
-Open items stand in `tb/pending` with their figures; runs and their
+Open items stand in `signoff/pending` with their figures; runs and their
 records are in `runs/`.
 
 ## How to build and test
