@@ -92,9 +92,10 @@ Total                                       85,000
 First floorplan
 ---------------
 
-This is the first floorplan, frozen at RTL freeze. The floorplan script
-computes the outline from the synthesized area at 57% and places every macro
-and pin by query, so the figures below move with the netlist until then.
+This is the first floorplan, derived from the estimate of 85,000 cells. The
+floorplan script computes the outline from the synthesized area at 57% and
+places every macro and pin by query. The outline that the RTL freeze fixes is
+given under "Frozen outline" below.
 
 Outline
 ~~~~~~~
@@ -119,6 +120,32 @@ up to 972 rows of 0.27 um (262.44 um). That gives 56.96% utilization. The
 height matters most, because the west edge must carry 32 lane bands of about
 8 um and a control band. A core margin of 2.16 um (eight rows) on each side
 makes the die 209.30 x 266.76 um.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit a9afb71. From then on only the layout flow and the
+functional ECO may change the block, and the ECO comes as a patch on the
+routed database. Synthesis of the frozen RTL gives 91,767 cells with
+14,270 um2 of standard-cell area, and the outline follows from it by the
+arithmetic above.
+
+=================== ================================= ===========
+Item                Arithmetic                        Figure
+=================== ================================= ===========
+Cells and macros    14,270 + 14,665 um2               28,935 um2
+Core at 57%         28,935 / 0.57                     50,763 um2
+Core width          sqrt(50,763 / 1.28), 3,688 sites  199.152 um
+Core height         1.28 x 199.152, 945 rows          255.150 um
+Core area           199.152 x 255.150                 50,814 um2
+Utilization         28,935 / 50,814                   56.94%
+Die                 core + 2 x 2.16 um each way       203.472 x 259.470 um
+Die area            203.472 x 259.470                 52,795 um2
+=================== ================================= ===========
+
+Height over width is 1.281, with west and east the long edges. The die
+width, height and area become goals of the block from the freeze on, and the
+macro and pin figures below scale with the core as the scripts place them.
 
 Macro placement
 ~~~~~~~~~~~~~~~

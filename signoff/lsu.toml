@@ -105,3 +105,18 @@ reason = "the tester holds rst_n inactive while it shifts, and the synchronizer 
 
 [power]
 workload = "test=workload"
+
+# Outline frozen at RTL freeze (plan, "Frozen outline")
+[[goal]]
+figure = "die_width_um"
+min = 203.47
+max = 203.48
+
+[[goal]]
+figure = "die_height_um"
+min = 259.46
+max = 259.48
+
+[[goal]]
+figure = "die_area_um2"
+max = 52795
