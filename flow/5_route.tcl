@@ -57,6 +57,11 @@ foreach corner [dict keys $corners] {
 read_constraints
 run_hook route
 
+# Record what the router's last pass left, for the routed-layout check
+set violations [open $results_dir/reports/5_route_violations.txt w]
+puts $violations "router violations [detailed_route_num_drvs]"
+close $violations
+
 check_placement
 report_stage 5_route
 save_stage 5_route 1
