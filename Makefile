@@ -34,7 +34,7 @@ define run_stage
 endef
 
 .PHONY: FORCE synth floorplan place cts route final picture check-floorplan \
-  check-floorplan-bad early signoff bench clean
+  check-floorplan-bad route-check route-check-bad early signoff signoff-run clock-report bench clean
 
 # Testbench in the simulator where its make include is present
 bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
@@ -118,12 +118,45 @@ check-floorplan-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	  echo "check-floorplan-bad: the broken floorplan failed as it should"; \
 	fi
 
+# Routed layout: wires, supplies, the router's rules and slack at each corner
+ROUTE_CHECK_STAGE ?= 5_route
+route-check: $(RESULTS_DIR)/$(ROUTE_CHECK_STAGE).odb
+	CHECK_STAGE=$(ROUTE_CHECK_STAGE) $(PNR_RUN) scripts/route_check.tcl
+
+# The same check on a layout with one wire taken away must fail
+route-check-bad: $(RESULTS_DIR)/$(ROUTE_CHECK_STAGE).odb
+	@if CHECK_STAGE=$(ROUTE_CHECK_STAGE) CHECK_EDIT=tests/cases/route_check_bad.tcl $(PNR_RUN) scripts/route_check.tcl; then \
+	  echo "route-check-bad: the broken layout passed"; exit 1; \
+	else \
+	  echo "route-check-bad: the broken layout failed as it should"; \
+	fi
+
 # Sign-off
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run signoff/lsu.toml --early $(RESULTS_DIR)/3_place.def
 
+# Clock arrival at every register and macro pin, one corner a session
+clock-report: $(RESULTS_DIR)/6_final.odb
+	for corner in slow fast; do \
+	  CLOCK_STAGE=6_final CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl; \
+	done
+
+# The whole sign-off, then the project's own scripts on the final layout. Each
+# step runs whatever the one before gave, and a failure fails the target at the end.
+SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check clock-report \
+  scan-sim scan-sim-bad four-state four-state-bad equiv
+SIGNOFF_JOBS ?= 3
+signoff-run: $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record
+
 signoff: $(RESULTS_DIR)/6_final.gds
-	signoff run signoff/lsu.toml
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final GATESIM_STAGE=6_final || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Layout products; synthesis stays
 clean:
