@@ -18,9 +18,18 @@ foreach lib [corner_libs [dict get $corners $corner]] {
 read_db $results_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Take the stage's extracted wires where it wrote them, else estimates
+set spef $results_dir/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set wires "extracted wires"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set wires "estimated wires"
+}
 
 proc summary {label values} {
   set count [llength $values]
@@ -57,7 +66,7 @@ set macro_pins [get_pins -hierarchical *u_macro/*clk]
 
 # Report each corner
 set lines {}
-lappend lines "clock arrival at $stage, corner $corner, clock clk, rising edge, late"
+lappend lines "clock arrival at $stage, corner $corner, clock clk, rising edge, late, $wires"
 set register_arrivals {}
 foreach pin $register_pins {
   lappend register_arrivals [get_property $pin arrival_max_rise]
