@@ -1,6 +1,9 @@
 include = "signoff/lsu.limits.toml"
 design = "design.json"
 
+# The clocks check traces about 6,000 ports on 131,000 cells, which takes hours
+patience = 3
+
 [files]
 synth = "build/lsu/1_synth.v"
 def = "build/lsu/6_final.def"
