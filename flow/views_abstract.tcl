@@ -1,0 +1,86 @@
+# Abstract and netlists of the routed block
+
+source flow/common.tcl
+read_platform
+read_db $results_dir/6_final.odb
+
+set views_dir $results_dir/views
+file mkdir $views_dir
+
+# Write the netlists
+write_verilog $views_dir/$top_module.v
+write_verilog -include_pwr_gnd $views_dir/${top_module}_pg.v
+puts "views: wrote $views_dir/$top_module.v and ${top_module}_pg.v"
+
+# The abstract writer turns the routing blockages of the M7 bands into
+# obstructions, which would close the bands to the chiplet. The loaded layout
+# is edited instead, and never saved, so that M7 is blocked only between the
+# bands and M1 to M6 over the whole die.
+set tech [[ord::get_db] getTech]
+set die [[block] getDieArea]
+set m7 [$tech findLayer M7]
+
+# Take the M7 bands out of the obstructions
+set bands {}
+foreach obstruction [[block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [$box xMin] [$box xMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set bands [lsort -integer -index 0 $bands]
+puts "views: [llength $bands] M7 bands left open"
+
+# Block M7 between the bands
+set x [$die xMin]
+foreach band $bands {
+  odb::dbObstruction_create [block] $m7 $x [$die yMin] [lindex $band 0] [$die yMax]
+  set x [lindex $band 1]
+}
+odb::dbObstruction_create [block] $m7 $x [$die yMin] [$die xMax] [$die yMax]
+
+# Block M1 to M6 over the die
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create [block] [$tech findLayer $layer] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
+# Cover the implants of the placed cells with one shape a layer, in place of
+# a rectangle for each run of cells
+set masters {}
+foreach inst [[block] getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set implants {}
+foreach master [dict values $masters] {
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "IMPLANT"} {
+      dict set implants [$layer getName] $layer
+    }
+  }
+}
+foreach layer [dict values $implants] {
+  odb::dbObstruction_create [block] $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+puts "views: implants [dict keys $implants] merged"
+
+# Write the abstract
+set lef_file $views_dir/$top_module.lef
+write_abstract_lef $lef_file
+
+# Compare its pins with the ports
+set pins 0
+set lef [open $lef_file]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*PIN\s} $line]} {
+    incr pins
+  }
+}
+close $lef
+set ports [llength [[block] getBTerms]]
+puts "views: wrote $lef_file with $pins pins for $ports ports"
+if {$pins != $ports} {
+  error "views: the abstract has $pins pins for $ports ports"
+}
