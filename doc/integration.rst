@@ -3,10 +3,9 @@ Mahimahi-LSU integration notes
 
 Mahimahi-LSU is hardened once as the block mahimahi_lsu, and the chiplet
 places 40 copies, one for each compute unit. Each copy faces its issue stage
-on the west edge and its L2 slice on the east edge. This page tells you what
-you receive, how to place and connect the block, and how to bring it up. The
-port behaviour is specified in the Interface page, and the floorplan
-figures are derived in the Plan.
+on the west edge and its L2 slice on the east edge. The port behaviour is
+specified in the Interface page, and the floorplan figures are derived in
+the Plan.
 
 Views
 -----
@@ -18,27 +17,39 @@ outline, pins and abstract, so you can swap one for the other without
 touching the chiplet floorplan. Their GDS, netlist, parasitics and timing
 models differ.
 
-=========== =================================================================
-View        Content
-=========== =================================================================
-GDS         Full layout, macros merged
-LEF         Abstract with pins, M1 to M6 blocked, M7 blocked except in the
-            free bands, and the M8 and M9 supply straps as pins
-Liberty     Timing model of the block at the slow (SS, 0.63 V, 100 C) and
-            fast (FF) corners
-Netlist     Verilog gate-level netlist of the routed block
-SPEF        Extracted parasitics of the routed block
-SDC         Constraints for the functional and scan shift modes
-=========== =================================================================
+Run ``make views`` once the final stage is built. It writes the views into
+``views`` under the build folder (``build/lsu/views`` by default):
 
-The Makefile builds every view from the repository. The README gives the
-sign-off state of each revision.
+====================== =======================================================
+File                   Content
+====================== =======================================================
+mahimahi_lsu.gds       Layout of the final stage with the cell layouts merged
+mahimahi_lsu.lef       Abstract of the routed block
+mahimahi_lsu_SS.lib    Timing model at the slow corner (SS, 0.63 V, 100 C)
+mahimahi_lsu_FF.lib    Timing model at the fast corner (FF, 0.77 V, 0 C)
+mahimahi_lsu.v         Verilog netlist of the routed block
+mahimahi_lsu_pg.v      The same netlist with the VDD and VSS connections
+mahimahi_lsu.spef      Extracted parasitics of the final stage
+mahimahi_lsu_func.sdc  Constraints of the functional mode
+mahimahi_lsu_shift.sdc Constraints of the scan shift mode
+====================== =======================================================
+
+The three SRAM masters (fakeram7_64x256, fakeram_256x64 and
+fakeregfile_64x64) are empty cells in the GDS, because the platform has no
+layout for them. Their layout must be merged where the chiplet GDS is
+assembled.
+
+The SDC files hold the sign-off constraints of each mode written out as
+plain commands on the final layout, so they need none of the scripts in this
+repository. The port delays refer to the clock pin of the register nearest
+the mean clock arrival (``-reference_pin``), as the block was signed off.
+The README gives the sign-off state of each revision.
 
 Placement and pins
 ------------------
 
 Place the block unrotated, with its long edges facing west and east. The
-die is 209.30 x 266.76 um.
+die is 203.472 x 259.470 um, and the core inside it 199.152 x 255.150 um.
 
 ======= ===================================================================
 Edge    Pins, from the south end (west and east) or the west end (south)
@@ -58,14 +69,73 @@ The issue stage should drive the west pins in the same lane order, and the
 L2 slice the east pins in byte order, so that no lane or byte crosses
 another on the way in.
 
+Abstract
+--------
+
+The abstract has a pin for each of the 5,930 signal ports and the two supply
+pins, and its outline is the die.
+
+================ ============================================================
+Layers           Content of the abstract
+================ ============================================================
+M1 to M6         One obstruction over the whole die. The signal pins on M4,
+                 M5 and M6 lie at the die edge inside it.
+M7               Obstructions between the free bands, which stay open
+M8               VDD and VSS pins on the 12 straps of each net, with
+                 obstructions over the straps and over the via landings
+                 under the M9 straps
+M9               VDD and VSS pins on the 8 straps of each net, with one
+                 obstruction over each VDD and VSS pair
+Implants         One obstruction over the die for each of LVTN, LVTP, SLVTN
+                 and SLVTP
+================ ============================================================
+
 M7 bands
 --------
 
 A third of the M7 tracks is free for the chiplet's north-south routes, in 8
-vertical bands of 133 tracks running the full height of the block. The
-abstract leaves M7 open only in those bands. You may route straight through
-them on M7, and must not use M7 anywhere else over the block. The block has
-no power vias on M7 inside the bands.
+vertical bands of 130 tracks (8.320 um) running the full height of the
+block. The bands are centred in periods of 24.894 um across the core.
+Measured from the west edge of the die, they lie at:
+
+====== ================== ====== ==================
+Band   x (um)             Band   x (um)
+====== ================== ====== ==================
+0      10.447 to 18.767   4      110.023 to 118.343
+1      35.341 to 43.661   5      134.917 to 143.237
+2      60.235 to 68.555   6      159.811 to 168.131
+3      85.129 to 93.449   7      184.705 to 193.025
+====== ================== ====== ==================
+
+You may route straight through the bands on M7, and must not use M7 anywhere
+else over the block. The block has no wires and no power vias on M7 inside
+the bands.
+
+Timing models
+-------------
+
+Each model is written in a session that loads only its own corner, because
+with both corners loaded the fast model gets the slow clock-to-output and
+hides hold misses at the chiplet. The models time the extracted parasitics
+of the final stage under the functional constraints without their port
+drivers, since a driver on clk would be counted into every arc (about
+25 ps). The setup and hold checks of the inputs include the block's OCV.
+The clock-to-output arcs and the clock tree paths are written without it,
+so derate them at the chiplet as you derate its own cells.
+
+The table gives one input and one output, read from the models of commit
+5d918dd on the layout of the flow at commit b4660bd. The clock edge at clk
+is ideal, the output drives 5 fF, and the input has a 20 ps transition. Each
+figure is the worse of rise and fall.
+
+======= ================ ================ ================ ================
+Corner  clk to           clk to           Setup of         Hold of
+        sh_ret_data[0],  sh_ret_data[0],  sh_req_addr[0]   sh_req_addr[0]
+        late (ps)        early (ps)       (ps)             (ps)
+======= ================ ================ ================ ================
+SS      633.7            596.3            -215.6           333.9
+FF      373.5            353.6            -149.6           217.3
+======= ================ ================ ================ ================
 
 Clocks and port budgets
 -----------------------
