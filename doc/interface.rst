@@ -484,10 +484,11 @@ The L2 must meet these rules:
 Reset
 -----
 
-rst_n passes through a three-stage synchronizer. You must keep clk running
-during reset and hold rst_n low across at least one rising edge of clk. Take
-e as the first edge at which the first stage samples rst_n low, and r as the
-first edge at which it samples it high again.
+rst_n passes through three register stages, of which the first two form the
+synchronizer. You must keep clk running during reset and hold rst_n low
+across at least one rising edge of clk. Take e as the first edge at which the
+first stage samples rst_n low, and r as the first edge at which it samples
+it high again.
 
 ============ ==================================================================
 Edge         Event

@@ -370,11 +370,15 @@ capture flop's setup and the wire from the pins to flops placed beside them.
 Reset
 -----
 
-rst_n enters the three-stage synchronizer (lsu_reset_sync), placed beside
-its pin in the south gap. The second and third stages drive the reset of the
-four port handshake flops, and the third stage the synchronous reset of
-every other flop, so every flop can be a scan flop (ASAP7 has no scan flop
-with an asynchronous reset). Both reset nets get buffer trees and are timed
+rst_n enters lsu_reset_sync, placed beside its pin in the south gap. Its
+three stages sample rst_n in turn. The first two form the synchronizer, and
+the third is an ordinary register that holds the core reset one edge behind
+the second. The second and third stages drive the reset of the four port
+handshake flops, and the third stage the synchronous reset of every other
+flop, so every flop can be a scan flop (ASAP7 has no scan flop with an
+asynchronous reset). Because the second stage also drives the port reset,
+the synchronizer is two stages deep, and the sign-off configuration lists
+it so. At 1.11 GHz the second stage has a whole period to settle. Both reset nets get buffer trees and are timed
 as ordinary one-cycle paths across the outline. rst_n itself is bounded by a
 max delay of one period to the first stage, and its hold check is dropped,
 because the synchronizer takes the asynchronous edge. The sequence seen at

@@ -93,18 +93,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement, so the functional comparison holds scan off"
 
+# The first two stages of lsu_reset_sync are the synchronizer. The third
+# delays the core reset one edge behind the port flops, which the second
+# stage resets, so it is an ordinary register of clk.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-stages = 3
+stages = 2
 modes = ["func"]
-reason = "asynchronous reset pin, sampled by the three-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the tester holds rst_n inactive while it shifts, and the synchronizer stages shift as scan cells"
+reason = "asynchronous reset pin, sampled by the two synchronizer stages of lsu_reset_sync"
 
 [power]
 workload = "test=workload"
