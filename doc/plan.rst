@@ -247,9 +247,10 @@ Routing layers
 
 Signals route on M1 to M7, and M8 and M9 carry only power. A third of the M7
 tracks is kept free for the chiplet's north-south routes, in 8 vertical bands
-spaced evenly across the width. The band period is 204.98 / 8 = 25.62 um,
-and each band is round(25.62 / 3 / 0.064) = 133 tracks (8.51 um) wide and
-centred in its period. That keeps 1,064 of the 3,203 M7 tracks (33.2%) free.
+spaced evenly across the width. On the frozen core the band period is
+199.152 / 8 = 24.894 um, and each band is round(24.894 / 3 / 0.064) = 130
+tracks (8.320 um) wide and centred in its period. That keeps 1,040 of the
+3,111 M7 tracks (33.4%) free.
 The bands run the full height, are blocked for the block's own routing, and
 are left open in the abstract.
 
