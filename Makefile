@@ -161,4 +161,4 @@ signoff: $(RESULTS_DIR)/6_final.gds
 # Layout products; synthesis stays
 clean:
 	rm -rf $(LOG_DIR) $(RESULTS_DIR)/reports $(RESULTS_DIR)/*.hash \
-	  $(addprefix $(RESULTS_DIR)/,2_floorplan.* 3_place.* 4_cts.* 5_route.* 6_final.* scan_chains.txt layout.png)
+	  $(addprefix $(RESULTS_DIR)/,2_floorplan.* 3_place.* 4_cts.* 5_route.* 5_1_global_route.* 6_final.* scan_chains.txt layout.png views)
