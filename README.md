@@ -12,83 +12,78 @@ placed 40 times on the chiplet.
 
 <img src="doc/layout.png" alt="Layout of mahimahi_lsu" width="320">
 
-The picture shows the routed block as the flow of commit e2f6a78 lays it out: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, the clock wires, and the M7 bands kept free for the chiplet's north-south routes.
+The picture shows the final layout that the flow of commit b4660bd makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the M7 bands kept free for the chiplet's north-south routes.
 
 ## Targets and results
 
-Figures come from the layout of commit a218f93 (RTL of a9afb71) unless the row
-says otherwise. Slacks are at the slow corner (SS, 0.63 V, 100 C) in the
-functional mode with 5% OCV and the specification's uncertainty, read by the
-flow's own timing on extracted parasitics; hold is the worse of the slow and
-fast corners. The sign-off command's own figures are in the last rows.
+The RTL is frozen at commit a9afb71, and the layout figures come from the
+final layout that the flow of commit b4660bd builds from it, unless a row
+says otherwise. The flow's own slacks are at the slow corner (SS, 0.63 V,
+100 C) in the functional mode with 5% OCV and the specification's
+uncertainty, on extracted parasitics. Hold is the worse of the slow and fast
+corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900.9 ps (1.11 GHz) | setup WNS +20.4 ps, TNS 0 | final stage, a218f93 |
-| Hold | 8 ps uncertainty, SS and FF | WNS +4.5 ps | final stage, a218f93 |
-| Leader loop | one cycle, cycle-exact | +57.3 ps; +52.4 plain against +62.0 restructured at placement | final stage; runs record "Leader loop" |
-| Tag compare to banks | one cycle | +51.6 ps | final stage, a218f93 |
+| Core clock | 900.9 ps (1.11 GHz) | setup WNS +10.2 ps, TNS 0 | final stage, b4660bd |
+| Hold | 8 ps uncertainty, SS and FF | WNS +7.9 ps (FF) | final stage, b4660bd |
+| Leader loop | one cycle, cycle-exact | +17.0 ps; +52.4 plain against +62.0 restructured at placement | final stage; runs record "Leader loop" |
+| Tag compare to banks | one cycle | +36.1 ps | final stage, b4660bd |
 | Load-hit latency | at most 8 cycles | 8 (bench_load_hit_latency) | sign-off bench, a9afb71 and later |
 | Line rate | at least 1.0 line a cycle | 1.000 (bench_line_rate) | sign-off bench, a9afb71 and later |
-| Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 129,693 in the final layout with clock tree, hold and repair cells, 25 macros | synthesis and final stage, a218f93 |
-| SLVT share | at most 32% of cells | 17.8% | final stage, a218f93 |
-| Outline | rectangle, at most 1.3:1, west and east long | core 199.152 x 255.150 um (1.28:1), die 203.472 x 259.470 um | floorplan of a218f93 |
-| Utilization | 57% at the start | 57.0% at floorplan, 66.7% final (cells and macros over the core) | floorplan check; final stage |
-| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations; 8 M7 bands, 33.4% of the core width | route and floorplan check, a218f93 |
-| Static IR drop | at most 3% a rail | 3.78% VDD, 3.27% VSS, at the dirty-mask macros (missed) | whole sign-off run on a218f93 |
-| Sign-off timing | setup and hold, both modes, SS and FF | a218f93: setup met (+34.4 ps at SS, func), hold -0.08 ps on 1 of 44,860 endpoints at FF. e2f6a78: every setup, hold, slew and load item passes | whole sign-off run on a218f93; slack and electrical run on e2f6a78 |
-| Sign-off | SIGNOFF PASS | not reached: ir, slack, electrical and crossings fail; placement, structure, grid, lvs, equiv, rtl, power, corners, parasitics, macros and routing pass; the rest was not judged when the session's run was read | whole sign-off run on a218f93, runs record "First whole sign-off run" |
+| Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 131,445 in the final layout with clock tree, hold and repair cells, 25 macros | synthesis and final stage, b4660bd |
+| SLVT share | at most 32% of cells | 9.5% | floorplan check on the final layout, b4660bd |
+| Outline (frozen) | rectangle, at most 1.3:1, west and east long | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795 um2 | floorplan of b4660bd; plan, "Frozen outline" |
+| Utilization | 57% at the start | 56.94% at the floorplan | floorplan check, b4660bd |
+| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, b4660bd |
+| Static IR drop | at most 3% a rail | 2.89% VDD, 2.73% VSS, at the dirty-mask macros | sign-off ir check on the layout of b4660bd |
+| Crossings | reset synchronized | 4 of 4 items pass | sign-off crossings check on the layout of b4660bd |
+| Sign-off | SIGNOFF PASS | not reached; the whole run on this layout is described under Status | whole sign-off run, runs record "Whole sign-off run" |
 
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models and
-the layout flow are complete at full size, and the routed GDS has no router
-violation. The first whole sign-off run misses static IR drop and a few
-timing and electrical items by small margins, and the functional ECO is still
-ahead.
+The block is not signed off. The RTL is frozen, and the testbench, the
+protocol models and the layout flow are complete at full size. The routed
+GDS has no router violation, and static IR drop and the reset crossing now
+pass. The functional ECO is still ahead.
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan with the derived outline, pins,
+- Specification (`doc/interface.rst`), plan with the frozen outline, pins,
   budgets and power grid (`doc/plan.rst`), pipeline rules as built, protocol
   models and their results, and the design review table, which also holds the
   faults found later in the implementation's own changes.
+- RTL freeze at commit a9afb71, `DATA_BANKS` 16, restructured leader loop.
+  16 banks stay: 8 banks save no cells (91,985 against 91,792 at commit
+  a9afb71), and the specification's load-hit latency of 8 holds only at 16.
+  The frozen die (203.472 x 259.470 um, 52,795 um2) is a goal of the sign-off
+  configuration.
 - Both protocol models pass within five minutes, and switching off each fix
   gives a counterexample that the bench replays.
-- RTL at `DATA_BANKS` 16, restructured leader loop. 16 banks stay: 8 banks
-  save no cells (91,985 against 91,792 at commit a9afb71), and the
-  specification's load-hit latency of 8 holds only at 16.
 - Bench of ten runs in the simulator and in Verilator, all passing; coverage
   99.7% of lines and 99.6% of branches; mutants 29 of 30 and 19 of 20 caught.
-- Layout from one command (`make final`): 16 scan chains stitched by location,
-  the macros' clock pins on the register tree, clean detailed route, fill and
-  GDS. Scan shift through every chain and the four-state reset run pass on the
-  layout netlist. The routed netlist is proved equal to the RTL in two steps.
-- CI (`.ci/run`): bench and mutant sign-off, the flow through detailed routing,
-  the early sign-off on the placed DEF, the floorplan and scan check, and the
-  equivalence check.
+- Layout from one command (`make final`, about 11 minutes at 8 threads): 16
+  scan chains stitched by location, the macros' clock pins on the register
+  tree, clean detailed route, fill and GDS. Scan shift through every chain
+  and the four-state reset run pass on the layout netlist. The routed netlist
+  is proved equal to the RTL in two steps.
+- Hand-off views (`make views`): GDS, abstract LEF, Liberty at SS and FF,
+  netlist, SPEF and SDC, described in `doc/integration.rst`.
+- CI (`.ci/run`): bench, coverage and mutant sign-off, the flow through
+  detailed routing, the routed-layout check (unrouted nets, supply pins,
+  router violations, slack at each corner), the early sign-off on the placed
+  DEF, the floorplan and scan check, and the equivalence check.
 
 Open:
 
-- The whole sign-off run on a218f93 fails on static IR drop (3.78% against 3%
-  at the dirty-mask macros, whose macro grid was not re-derived after they
-  moved), one hold endpoint at the fast corner (-0.08 ps), four slews on the
-  scan-enable tree (2.4 ps over) and two items of the reset crossings. The
-  flow of e2f6a78 clears the hold and slew misses (its slack and electrical
-  checks pass); IR drop and crossings were not run again. Its
-  timing, DRC, mutant and gate-level checks had not all finished when it was
-  read. Its bench, coverage, mutant and gate-level checks read an uncommitted
-  bench edit and must be run again. Each miss stands in `signoff/pending` with its
-  figure.
-- RTL freeze is not declared yet, so coverage is not in CI (it passes at
-  99.7% of lines and 99.6% of branches).
+- The whole sign-off run on the layout of b4660bd was started at commit
+  1b8abdd and its results are not in yet.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
   override the parameter).
 - The system-coherent flag of a fill reaches no port in this revision, so one
   mutant survives every run; the functional ECO makes it visible.
-- The functional ECO, the hand-off views (LEF, Liberty, SPEF) and the second
-  revision are not started.
+- The functional ECO and the second revision are not started.
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
@@ -100,13 +95,15 @@ records are in `runs/`.
 The test command, which CI runs with the flow and the other checks in
 `.ci/run`, is
 
-    signoff run signoff/lsu.toml --only lock,design,bench,mutants
+    signoff run signoff/lsu.toml --only lock,design,bench,coverage,mutants
 
 `make route` builds the layout from the RTL (synthesis, floorplan, placement,
 clock tree, routing), `make final` adds fill, the DEF and the GDS, and
-`make signoff` runs the whole sign-off with the project's own scripts. Every
-stage keeps a database in `build/lsu/` and is redone only when the content of
-its inputs changes. `make model` runs the protocol models (outside CI).
+`make signoff` runs the whole sign-off and then the project's own scripts:
+the floorplan, routed-layout, scan shift and four-state checks, each with its
+broken-input case, the clock report and the equivalence check. `make views`
+writes the hand-off views. Every stage keeps a database in `build/lsu/` and
+is redone only when the content of its inputs changes. `make model` runs the protocol models (outside CI).
 
 The project needs the machine's installed tools: the `signoff` command,
 synthesis, place and route, simulation and equivalence tools named in
