@@ -34,7 +34,7 @@ define run_stage
 endef
 
 .PHONY: FORCE synth floorplan place cts route final picture check-floorplan \
-  check-floorplan-bad route-check route-check-bad early signoff signoff-run clock-report bench clean
+  check-floorplan-bad route-check route-check-bad early signoff signoff-run clock-report port-skew port-skew-bad bench clean
 
 # Testbench in the simulator where its make include is present
 bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
@@ -78,7 +78,7 @@ cts: $(RESULTS_DIR)/4_cts.odb
 
 # Global and detailed routing
 $(RESULTS_DIR)/route.hash: FORCE $(RESULTS_DIR)/4_cts.odb
-	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/cts.hash)" flow/5_route.tcl $(FLOW_COMMON)
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/cts.hash)" flow/5_route.tcl flow/port_clocks.tcl $(FLOW_COMMON)
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.hash
 	$(call run_stage,5_route)
@@ -141,9 +141,24 @@ clock-report: $(RESULTS_DIR)/6_final.odb
 	  CLOCK_STAGE=6_final CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl; \
 	done
 
+# Port register distance from the mean clock arrival, one corner a session
+port-skew: $(RESULTS_DIR)/6_final.odb
+	for corner in slow fast; do \
+	  CLOCK_STAGE=6_final CLOCK_CORNER=$$corner $(PNR_RUN) scripts/port_skew.tcl || exit 1; \
+	done
+
+# The same measure with one port register clocked late must fail
+port-skew-bad: $(RESULTS_DIR)/6_final.odb
+	@if CLOCK_STAGE=6_final CLOCK_CORNER=slow CHECK_EDIT=tests/cases/port_skew_bad.tcl $(PNR_RUN) scripts/port_skew.tcl; then \
+	  echo "port-skew-bad: the late port register passed"; exit 1; \
+	else \
+	  echo "port-skew-bad: the late port register failed as it should"; \
+	fi
+
 # The whole sign-off, then the project's own scripts on the final layout. Each
 # step runs whatever the one before gave, and a failure fails the target at the end.
-SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check clock-report \
+SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check route-check-bad \
+  clock-report port-skew port-skew-bad \
   scan-sim scan-sim-bad four-state four-state-bad equiv
 SIGNOFF_JOBS ?= 3
 signoff-run: $(RESULTS_DIR)/6_final.gds

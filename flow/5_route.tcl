@@ -57,6 +57,12 @@ foreach corner [dict keys $corners] {
 read_constraints
 run_hook route
 
+# Bring the late port registers' clocks toward the mean. A port register may
+# lie 5% of the period (45 ps) from it, and the margin keeps 7 ps inside that.
+source flow/port_clocks.tcl
+set port_clock_margin 38.0
+speed_port_clocks $port_clock_margin
+
 # Record what the router's last pass left, for the routed-layout check
 set violations [open $results_dir/reports/5_route_violations.txt w]
 puts $violations "router violations [detailed_route_num_drvs]"
