@@ -254,3 +254,12 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 29,319 tracks over the adjusted capacity
      - 0
      - 19,409
+   * - full_rows_port_clocks, `signoff_frozen <signoff_frozen.rst>`_
+     - 91,767
+     - GDS
+     - +10.2 extracted
+     - 0
+     - +9.0 extracted
+     - 29,343 tracks over the adjusted capacity
+     - 0
+     - 19,409
