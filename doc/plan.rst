@@ -333,6 +333,14 @@ carry about 5% of twice the insertion delay, plus the 8 ps uncertainty and
 the hold time, in delay cells: about 40 ps at FF, which takes two HB delay
 cells an input.
 
+A port register may lie at most 5% of the period (45 ps) from the mean clock
+arrival. The routed tree of the frozen RTL puts the registers at 488 ps on
+average at SS, spread over 73 ps, and one gated leaf of the input queue
+reached +46 ps. After routing, the leaf buffer above each port register that
+is more than 38 ps late, and the buffer above that leaf, take the SLVT cell
+of the same size, which leaves the routes as they are and brings the worst
+port register to +27 ps.
+
 Every flop is a scan flop. The 20,000 flops form 16 chains of about 1,250,
 stitched by location after the first global placement, with the chain ends
 on the south edge. One shift takes 1,250 x 10 ns = 12.5 us. No chain ends on
