@@ -83,7 +83,14 @@ takes over an hour.
 
 Survivor 21 is the system-coherent flag of a fill, which no port shows in
 this revision. Survivor 107 removes the tag row read that the miss unit makes
-when the fill arrives, and no run of the bench notices it.
+when the fill arrives. That read is redundant in this design: from the victim
+read to the tag write only the held set is read, issue is closed, nothing
+writes the tag macro and the macro holds its output, so the row that the
+fill merges its way into is the same either way. A probe in a scratch copy
+of the tag stage compared that row with the macro's contents at every fill,
+with the mutant on, over about 9,400 fills of the random, corners and
+reset_mid runs, and never saw them differ. No bench case can catch it, and
+it is listed as an open item.
 
 The timing audit
 ----------------
@@ -143,6 +150,6 @@ Five buffers were swapped:
      - +9.0 ps
 
 The layout of bb02c2f passes the routed-layout, floorplan, scan shift and
-four-state checks, the clock report and the equivalence check. Its sign-off
-slack, electrical and routing checks are recorded below where they
-finished.
+four-state checks, the clock report and the equivalence check. An ``--only``
+run of the sign-off on it at 730ad7b passes slack (36 of 36) and electrical
+(13 of 13).

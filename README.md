@@ -27,8 +27,8 @@ the slow and fast corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900.9 ps (1.11 GHz) | setup WNS +24.5 ps at SS (sign-off), +10.2 ps by the flow's extraction, TNS 0 | whole sign-off run, 1b8abdd; final stage, bb02c2f |
-| Hold | 8 ps uncertainty, SS and FF | WNS +7.4 ps at FF (sign-off), +9.0 ps by the flow's extraction | whole sign-off run, 1b8abdd; final stage, bb02c2f |
+| Core clock | 900.9 ps (1.11 GHz) | setup WNS +24.5 ps at SS (sign-off), +10.2 ps by the flow's extraction, TNS 0 | sign-off slack check on the layout of bb02c2f, run at 730ad7b; final stage, bb02c2f |
+| Hold | 8 ps uncertainty, SS and FF | WNS +9.6 ps at FF (sign-off; +7.4 ps on b4660bd), +9.0 ps by the flow's extraction | sign-off slack check on the layout of bb02c2f, run at 730ad7b; final stage, bb02c2f |
 | Leader loop | one cycle, cycle-exact | +17.0 ps; +52.4 plain against +62.0 restructured at placement | final stage, bb02c2f; runs record "Leader loop" |
 | Tag compare to banks | one cycle | +36.1 ps | final stage, bb02c2f |
 | Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +27.3 ps at SS, +21.8 ps at FF (port skew script; the sign-off clocks check did not finish) | `make port-skew`, bb02c2f |
