@@ -101,6 +101,9 @@ Open:
   override the parameter).
 - The system-coherent flag of a fill reaches no port in this revision, so one
   mutant survives every run; the functional ECO makes it visible.
+- A second surviving mutant removes the miss unit's tag row read at the
+  fill, which is redundant in this design (the row it reads cannot have
+  changed), so no bench case can catch it.
 - The functional ECO and the second revision are not started.
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
