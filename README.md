@@ -91,10 +91,10 @@ Open:
   cut pitch.
 - clocks, sdc, constrained and exceptions: the sign-off timing audit on the
   routed layout traces the registers of each of the 5,930 ports twice, and
-  it had done 3,105 of its first pass when the session's time ran out. These
-  rows start with 'tool:' in `signoff/pending`. The port skew script stands
-  in for the port register skew, and the early run on the placed layout,
-  which passes in CI, for the constraint checks.
+  it had done 3,105 of its first pass when it was read for this page. The
+  clocks row in `signoff/pending` starts with 'tool:'. The port skew script
+  stands in for the port register skew, and the early run on the placed
+  layout, which passes in CI, for the constraint checks.
 - goals, faults, levels and record were not reached in the whole run, so
   `runs/signoff.csv` does not exist yet.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
