@@ -107,10 +107,12 @@ layout adds propagated clocks, extracted wires and port delays that count
 from a reference pin at the mean clock arrival. Which of these slows the
 audit was not measured.
 
-These four checks are open with a reason that starts with 'tool:'. The
-project's port skew script stands in for the port register skew, and the
-early run for the constraint checks. goals, faults, levels and record were
-not reached either.
+The clocks row of the open items starts with 'tool:'. The project's port
+skew script stands in for the port register skew, and the early run for the
+constraint checks. goals, faults, levels and record were not reached either
+in this run; goals, faults and levels were judged in ``--only`` runs on the
+layout of bb02c2f below, and record was not, so runs/signoff.csv does not
+exist yet.
 
 Port register skew
 ------------------
@@ -151,5 +153,26 @@ Five buffers were swapped:
 
 The layout of bb02c2f passes the routed-layout, floorplan, scan shift and
 four-state checks, the clock report and the equivalence check. An ``--only``
-run of the sign-off on it at 730ad7b passes slack (36 of 36) and electrical
-(13 of 13).
+run of the sign-off on it at 730ad7b gives:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 4193 s
+   PASS  slack        36 of 36 items passed, 4196 s
+           pass setup/func/SS: 0.024452 ns (at least 0), u_issue.replay_pending$_DFFE_PP_/QN to u_store_xbar.g_hold[7].low_data_q[38]$_DFF_P_/D
+   PASS  routing      6 of 6 items passed, 4812 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+
+Hold at FF rose from +7.4 to +9.6 ps. The goals check of that run could not
+judge its figures, which come from the bench and placement checks that the
+run left out. A second ``--only`` run with them passes all seven goals:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+           pass bench_line_rate: 1 (at least 1)
+           pass bench_load_hit_latency: 8 (at most 8)
+           pass die_width_um/max: 203.47 (at most 203.48)
+           pass die_height_um/max: 259.47 (at most 259.48)
+           pass die_area_um2: 52795 (at most 52795)

@@ -40,7 +40,7 @@ the slow and fast corners.
 | Utilization | 57% at the start | 56.94% at the floorplan | floorplan check, bb02c2f |
 | Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, bb02c2f; sign-off routing check, 1b8abdd |
 | Static IR drop | at most 3% a rail | 2.89% VDD, 2.73% VSS, at the dirty-mask macros | whole sign-off run, 1b8abdd |
-| Sign-off | SIGNOFF PASS | not reached: 22 checks pass; drc fails on the supply via stacks (M7 pad width, V6 spacing); clocks, sdc, constrained and exceptions wait on a timing audit that did not finish in the session, and goals, faults, levels and record were not reached | whole sign-off run, 1b8abdd |
+| Sign-off | SIGNOFF PASS | not reached: 22 checks pass; drc fails on the supply via stacks (M7 pad width, V6 spacing); clocks, sdc, constrained and exceptions wait on a timing audit that did not finish in the session; goals (7 of 7) and routing pass on bb02c2f in separate runs; record was not reached | whole sign-off run, 1b8abdd; `--only` runs on bb02c2f |
 
 
 ## Status
@@ -95,8 +95,10 @@ Open:
   clocks row in `signoff/pending` starts with 'tool:'. The port skew script
   stands in for the port register skew, and the early run on the placed
   layout, which passes in CI, for the constraint checks.
-- goals, faults, levels and record were not reached in the whole run, so
-  `runs/signoff.csv` does not exist yet.
+- goals, faults, levels and record were not reached in the whole run.
+  goals pass (7 of 7, with the frozen die) and faults and levels have
+  nothing to judge in separate runs on bb02c2f, but no run has recorded its
+  figures, so `runs/signoff.csv` does not exist yet.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
   override the parameter).
 - The system-coherent flag of a fill reaches no port in this revision, so one
