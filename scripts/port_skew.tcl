@@ -1,25 +1,10 @@
 # Port register skew from the mean clock arrival
 
-source flow/settings.tcl
-
-set results_dir $::env(RESULTS_DIR)
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
-set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+source scripts/read_corner.tcl
 set limit_share 0.05
 set report_file $results_dir/reports/port_skew_${stage}_$corner.rpt
 
-# Read one corner alone on the stage's extracted wires
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs [dict get $corners $corner]] {
-  read_liberty $lib
-}
-read_db $results_dir/$stage.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Time on the stage's extracted wires
 set spef $results_dir/$stage.spef
 if {![file exists $spef]} {
   puts "port skew: no extracted wires in $spef"

@@ -1,0 +1,20 @@
+# One stage at one corner
+
+source flow/settings.tcl
+
+set results_dir $::env(RESULTS_DIR)
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+
+# Read one corner alone, as sign-off does
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libs [dict get $corners $corner]] {
+  read_liberty $lib
+}
+read_db $results_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
