@@ -82,12 +82,17 @@ set m7_band_share [expr {1.0 / 3.0}]
 set rail_width 0.018
 set m5_strap {width 0.12 pitch 5.4 offset 1.0}
 set m6_strap {width 0.288 pitch 5.4 offset 1.35}
-# M8 straps lie midway between M6 straps, so that no M6 to M9 via stack lands
-# under an M8 strap of the other net
-set m8_strap [list width 1.6 pitch 21.6 \
-  offset [expr {[dict get $m6_strap offset] + [dict get $m6_strap pitch] / 4}]]
+# M8 straps lie over the M6 straps of their net, so that each M6 strap meets
+# M7, M8 and M9 at one spot under every M9 strap
+set m8_strap [list width 1.6 pitch [dict get $m6_strap pitch] offset [dict get $m6_strap offset]]
 set m9_strap {width 1.6 spacing 1.6}
+# An M7 strap under each M9 strap: 0.544 um keeps within M7's widest shape
+# (0.64 um) and off the widths that M7 may not take (even multiples of 64 nm)
+set m7_strap_width 0.544
 set mask_m5_strap {width 0.216 pitch 1.08 offset 0.54}
+# Cut pitches: V6 and V7 cuts of 32 nm at 80 nm leave 48 nm between them (at
+# least 45), V8 cuts of 40 nm at 120 nm leave 80
+set m6_m8_cut_pitch 0.08
 set upper_cut_pitch 0.12
 
 # Placement and scan
