@@ -2,9 +2,15 @@
 
 # A gate whose registers spread along a whole edge needs four or five levels of
 # tree below it, and the tree builder then delays every other branch to match.
+# A gate whose few registers lie far apart gets a long trunk from one buffer,
+# and its far registers are clocked late: at the route stage one lane gate of
+# the input queue, with 81 registers over 94 x 132 um, put a port register
+# 63.6 ps after the mean arrival, over the 45 ps that ports allow.
 # Each such gate gets a copy for every cluster of up to clock_gate_cluster
-# registers, cut by halves along the longer side, so that all gated branches
-# stay shallow. The copies share the enable and test enable of the gate.
+# registers within clock_gate_span (width plus height), cut by halves along the
+# longer side, so that all gated branches stay shallow and short. A cluster of
+# clock_gate_least registers or fewer is not cut again. The copies share the
+# enable and test enable of the gate.
 proc halves {iterms} {
   set points {}
   foreach iterm $iterms {
@@ -20,13 +26,32 @@ proc halves {iterms} {
     [lmap point [lrange $sorted $middle end] {lindex $point 2}]]
 }
 
-proc clusters {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc compact {iterms} {
+  global clock_gate_cluster clock_gate_span clock_gate_least
+  set count [llength $iterms]
+  return [expr {$count <= $clock_gate_cluster && ($count <= $clock_gate_least || [span $iterms] <= $clock_gate_span)}]
+}
+
+proc clusters {iterms} {
+  if {[compact $iterms]} {
     return [list $iterms]
   }
   set result {}
   foreach half [halves $iterms] {
-    lappend result {*}[clusters $half $limit]
+    lappend result {*}[clusters $half]
   }
   return $result
 }
@@ -43,11 +68,11 @@ foreach gate [[block] getInsts] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $clock_gate_cluster} {
+  if {[llength $sinks] == 0 || [compact $sinks]} {
     continue
   }
 
-  set parts [clusters $sinks $clock_gate_cluster]
+  set parts [clusters $sinks]
   foreach part [lrange $parts 1 end] index [lsearch -all [lrange $parts 1 end] *] {
     set name "[$gate getName]_part[expr {$index + 1}]"
     set copy [odb::dbInst_create [block] [$gate getMaster] $name]
@@ -80,7 +105,8 @@ foreach gate [[block] getInsts] {
     incr y $inst_y
   }
   $gate setLocation [expr {$x / [llength $kept]}] [expr {$y / [llength $kept]}]
-  puts "clock gates: [$gate getName] drives [llength $sinks] registers, split into [llength $parts]"
+  puts [format "clock gates: %s drives %d registers over %.1f um, split into %d" \
+    [$gate getName] [llength $sinks] [span $sinks] [llength $parts]]
 }
 global_connect
 detailed_placement

@@ -121,6 +121,8 @@ set cts_max_skew 30
 set cts_args {}
 set clock_gate_master ICGx1_ASAP7_75t_L
 set clock_gate_cluster 256
+set clock_gate_span 60.0
+set clock_gate_least 16
 set hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
