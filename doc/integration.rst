@@ -81,9 +81,8 @@ Layers           Content of the abstract
 M1 to M6         One obstruction over the whole die. The signal pins on M4,
                  M5 and M6 lie at the die edge inside it.
 M7               Obstructions between the free bands, which stay open
-M8               VDD and VSS pins on the 12 straps of each net, with
-                 obstructions over the straps and over the via landings
-                 under the M9 straps
+M8               VDD and VSS pins on the 47 and 48 straps of the nets (one
+                 every 5.4 um for each), with obstructions over them
 M9               VDD and VSS pins on the 8 straps of each net, with one
                  obstruction over each VDD and VSS pair
 Implants         One obstruction over the die for each of LVTN, LVTP, SLVTN
@@ -123,8 +122,9 @@ drivers, since a driver on clk would be counted into every arc (about
 The clock-to-output arcs and the clock tree paths are written without it,
 so derate them at the chiplet as you derate its own cells.
 
-The table gives one input and one output, read from the models of commit
-5d918dd on the layout of the flow at commit b4660bd. The clock edge at clk
+The table gives one input and one output, read by scripts/model_figures.py
+from the models that make views wrote at commit c32e11e on the layout of the
+flow at commit de785e2. The clock edge at clk
 is ideal, the output drives 5 fF, and the input has a 20 ps transition. Each
 figure is the worse of rise and fall.
 
@@ -133,8 +133,8 @@ Corner  clk to           clk to           Setup of         Hold of
         sh_ret_data[0],  sh_ret_data[0],  sh_req_addr[0]   sh_req_addr[0]
         late (ps)        early (ps)       (ps)             (ps)
 ======= ================ ================ ================ ================
-SS      633.7            596.3            -215.6           333.9
-FF      373.5            353.6            -149.6           217.3
+SS      652.9            619.0            -203.7           325.9
+FF      381.7            363.9            -144.1           211.3
 ======= ================ ================ ================ ================
 
 Clocks and port budgets

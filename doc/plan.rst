@@ -263,22 +263,33 @@ Layer        Use                            Width and pitch (um)
 M1, M2       Followpins on every row        0.018
 M5           Vertical straps                0.12, pitch 5.4
 M6           Horizontal straps              0.288, pitch 5.4
-M7           Vias only
-M8           Horizontal straps, supply pins 1.6, pitch 21.6
+M7           Vertical straps under the M9   0.544, one a net per band
+             straps                         period
+M8           Horizontal straps over the     1.6, pitch 5.4
+             M6 straps, supply pins
 M9           Vertical strap pairs, supply   1.6 with 1.6 spacing, one pair
-             pins                           per 25.62 um band period
+             pins                           per 24.894 um band period
 Macro grids  M5 straps reach the macros'
              M4 supply pins
 Dirty masks  M5 straps of their own over    0.216, pitch 1.08
              each mask
 ============ ============================== ===============================
 
-The M9 pairs lie between the M7 bands, so the M6 to M9 via stacks, and with
-them every power via on M7, stay out of the bands. The M8 straps lie midway
-between M6 straps, so that no M6 to M9 via stack lands under an M8 strap of
-the other net.
+The M9 pairs lie between the M7 bands, and so do the M7 straps, each on the
+centre line of the M9 strap of its net, so every power shape on M7 stays out
+of the bands. Each M8 strap lies over the M6 strap of its net, so that M6,
+M7, M8 and M9 of one net meet at one spot under each M9 strap, every 5.4 um
+along it. The M7 straps are 0.544 um wide, within the widest M7 shape that
+the kit allows (0.64 um) and off the widths it bars (even multiples of
+64 nm). M6 joins M7, and M7 joins M8, by single 32 nm cuts at an 80 nm pitch,
+48 nm apart where the kit asks for 45; the kit's wide power via between M6
+and M7 is not used, since its 288 nm cuts would stand one to a crossing.
+M8 joins M9 by 40 nm cuts at a 120 nm pitch. An earlier grid joined M6 to M9
+by via stacks whose M7 pads took the whole width of the M9 strap (1.576 um)
+and whose V6 cuts stood 34 nm apart; sign-off's DRC failed both.
 
 Static IR drop may be at most 3% a rail, which is 18.9 mV at 0.63 V. The
+sign-off analysis works at the typical corner's 0.7 V, where 3% is 21.0 mV. The
 macros draw the powers that the specification gives for the analysis.
 
 ============ ===== ============ ===========================
