@@ -5,11 +5,17 @@
 # leaf arrives later than the margin, its leaf buffer and the buffer above it
 # take the SLVT cell of the same size. The footprint is the same, so the
 # routes stay as they are.
+
+# Macros and clock gates have clock pins of their own, but no port budget
+proc port_clock_exempt {pin} {
+  set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  return [expr {[string match fake* $master] || [string match ICG* $master]}]
+}
+
 proc speed_port_clocks {margin} {
   set register_pins {}
   foreach pin [all_registers -clock_pins] {
-    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-    if {![string match fake* $master] && ![string match ICG* $master]} {
+    if {![port_clock_exempt $pin]} {
       lappend register_pins $pin
     }
   }
@@ -37,11 +43,7 @@ proc speed_port_clocks {margin} {
   # Find the clock buffers above the late ones
   set buffers [dict create]
   foreach pin $port_pins {
-    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-    if {[string match fake* $master] || [string match ICG* $master]} {
-      continue
-    }
-    if {[get_property $pin arrival_max_rise] - $mean <= $margin} {
+    if {[port_clock_exempt $pin] || [get_property $pin arrival_max_rise] - $mean <= $margin} {
       continue
     }
     set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
