@@ -160,7 +160,10 @@ port-skew-bad: $(RESULTS_DIR)/6_final.odb
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check route-check-bad \
   clock-report port-skew port-skew-bad \
   scan-sim scan-sim-bad four-state four-state-bad equiv
-SIGNOFF_JOBS ?= 3
+# With 10 jobs the two timing audits (one a mode, about three hours each on the
+# routed layout) run side by side with the rest; with 3 they ran one after the
+# other behind DRC, mutants and gate-level runs
+SIGNOFF_JOBS ?= 10
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record
 
