@@ -34,7 +34,7 @@ define run_stage
 endef
 
 .PHONY: FORCE synth floorplan place cts route final picture check-floorplan \
-  check-floorplan-bad route-check route-check-bad early signoff signoff-run clock-report port-skew port-skew-bad bench clean
+  check-floorplan-bad route-check route-check-bad early signoff signoff-run clock-report port-skew port-skew-bad clock-slew clock-slew-bad bench clean
 
 # Testbench in the simulator where its make include is present
 bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
@@ -155,14 +155,28 @@ port-skew-bad: $(RESULTS_DIR)/6_final.odb
 	  echo "port-skew-bad: the late port register failed as it should"; \
 	fi
 
+# Clock slew at every register clock pin at the typical corner, where the
+# specification allows 60 ps
+clock-slew: $(RESULTS_DIR)/6_final.odb
+	CLOCK_STAGE=6_final CLOCK_CORNER=typical $(PNR_RUN) scripts/clock_slew.tcl
+
+# The same measure with a clock leaf driven by the weakest buffer must fail
+clock-slew-bad: $(RESULTS_DIR)/6_final.odb
+	@if CLOCK_STAGE=6_final CLOCK_CORNER=typical CHECK_EDIT=tests/cases/clock_slew_bad.tcl $(PNR_RUN) scripts/clock_slew.tcl; then \
+	  echo "clock-slew-bad: the weak clock leaf passed"; exit 1; \
+	else \
+	  echo "clock-slew-bad: the weak clock leaf failed as it should"; \
+	fi
+
 # The whole sign-off, then the project's own scripts on the final layout. Each
 # step runs whatever the one before gave, and a failure fails the target at the end.
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check route-check-bad \
-  clock-report port-skew port-skew-bad \
+  clock-report port-skew port-skew-bad clock-slew clock-slew-bad \
   scan-sim scan-sim-bad four-state four-state-bad equiv
-# With 10 jobs the two timing audits (one a mode, about three hours each on the
-# routed layout) run side by side with the rest; with 3 they ran one after the
-# other behind DRC, mutants and gate-level runs
+# With 10 jobs every check but the timing audits ends within the first hour,
+# and the audits of the two modes run side by side; with 3 they waited behind
+# DRC, mutants and gate-level runs. Each audit traces its 5,925 ports twice at
+# about 20 a minute on the routed layout, so it needs about ten hours.
 SIGNOFF_JOBS ?= 10
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record

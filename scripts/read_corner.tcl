@@ -6,12 +6,14 @@ set results_dir $::env(RESULTS_DIR)
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 
-# Read one corner alone, as sign-off does
+# Read one corner alone, as sign-off does. The scripts also read the typical
+# corner, which the flow does not repair at.
+set script_corners [dict merge $corners {typical TT}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [corner_libs [dict get $corners $corner]] {
+foreach lib [corner_libs [dict get $script_corners $corner]] {
   read_liberty $lib
 }
 read_db $results_dir/$stage.odb
