@@ -263,3 +263,21 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 29,343 tracks over the adjusted capacity
      - 0
      - 19,409
+   * - full_rows_strap_grid, `signoff_strap_grid <signoff_strap_grid.rst>`_
+     - 91,767
+     - GDS
+     - +10.3 extracted
+     - 0
+     - +8.1 extracted
+     - not read
+     - 0
+     - not read
+   * - full_rows_gate_spread, same record
+     - 91,767
+     - GDS
+     - +17.3 extracted
+     - 0
+     - +6.8 extracted
+     - 19,517 tracks over the adjusted capacity
+     - 0
+     - 19,249
