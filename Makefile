@@ -155,8 +155,8 @@ port-skew-bad: $(RESULTS_DIR)/6_final.odb
 	  echo "port-skew-bad: the late port register failed as it should"; \
 	fi
 
-# Clock slew at every register clock pin at the typical corner, where the
-# specification allows 60 ps
+# Clock slew at every register clock pin at the typical corner, where sign-off
+# allows 60 ps on ASAP7
 clock-slew: $(RESULTS_DIR)/6_final.odb
 	CLOCK_STAGE=6_final CLOCK_CORNER=typical $(PNR_RUN) scripts/clock_slew.tcl
 
@@ -175,8 +175,8 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check rou
   scan-sim scan-sim-bad four-state four-state-bad equiv
 # With 10 jobs every check but the timing audits ends within the first hour,
 # and the audits of the two modes run side by side; with 3 they waited behind
-# DRC, mutants and gate-level runs. Each audit traces its 5,925 ports twice at
-# about 20 a minute on the routed layout, so it needs about ten hours.
+# DRC, mutants and gate-level runs. Each audit traces its 5,925 ports twice, at
+# 20 to 110 a minute as the machine's load changes, so it takes hours.
 SIGNOFF_JOBS ?= 10
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record

@@ -33,7 +33,7 @@ extracted parasitics. Hold is the worse of the slow and fast corners.
 | Leader loop | one cycle, cycle-exact | +49.9 ps; +52.4 plain against +62.0 restructured at placement | final stage, de785e2; runs record "Leader loop" |
 | Tag compare to banks | one cycle | +70.2 ps | final stage, de785e2 |
 | Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +24.6 ps at SS, +24.1 ps at FF (port skew script; the sign-off clocks check did not finish) | `make port-skew`, de785e2 |
-| Clock slew at registers | at most 60 ps at the typical corner | 64.3 ps on 12 of 21,013 pins, behind two leaf nets (clock slew script; open) | `make clock-slew`, de785e2 |
+| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 64.3 ps on 12 of 21,013 pins, behind two leaf nets (clock slew script; open) | `make clock-slew`, de785e2 |
 | Load-hit latency | at most 8 cycles | 8 (bench_load_hit_latency) | sign-off bench, a9afb71 and later |
 | Line rate | at least 1.0 line a cycle | 1.000 (bench_line_rate) | sign-off bench, a9afb71 and later |
 | Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 126,995 in the final layout with clock tree, hold and repair cells, 25 macros | synthesis and final stage, de785e2 |
