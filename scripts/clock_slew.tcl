@@ -5,19 +5,7 @@ source scripts/read_corner.tcl
 set limit_ps 60.0
 set report_file $results_dir/reports/clock_slew_${stage}_$corner.rpt
 
-# Time on the stage's extracted wires
-set spef $results_dir/$stage.spef
-if {![file exists $spef]} {
-  puts "clock slew: no extracted wires in $spef"
-  exit 1
-}
-read_spef $spef
-
-# Apply a broken layout where a test case asks for one
-if {[info exists ::env(CHECK_EDIT)]} {
-  puts "clock slew: applying $::env(CHECK_EDIT)"
-  source $::env(CHECK_EDIT)
-}
+read_extracted_stage "clock slew"
 
 # Every register clock pin that the timer lists (21,013 flops on the layout of
 # de785e2); the macros' clock pins have limits of their own in their Liberty

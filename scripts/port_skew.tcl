@@ -4,19 +4,7 @@ source scripts/read_corner.tcl
 set limit_share 0.05
 set report_file $results_dir/reports/port_skew_${stage}_$corner.rpt
 
-# Time on the stage's extracted wires
-set spef $results_dir/$stage.spef
-if {![file exists $spef]} {
-  puts "port skew: no extracted wires in $spef"
-  exit 1
-}
-read_spef $spef
-
-# Apply a broken layout where a test case asks for one
-if {[info exists ::env(CHECK_EDIT)]} {
-  puts "port skew: applying $::env(CHECK_EDIT)"
-  source $::env(CHECK_EDIT)
-}
+read_extracted_stage "port skew"
 
 # Macros and clock gates have clock pins of their own, but no port budget
 proc is_macro {pin} {

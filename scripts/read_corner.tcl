@@ -20,3 +20,19 @@ read_db $results_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Time on the stage's extracted wires, then apply a broken layout where a test
+# case asks for one. A stage without extracted wires fails the check.
+proc read_extracted_stage {check} {
+  global results_dir stage
+  set spef $results_dir/$stage.spef
+  if {![file exists $spef]} {
+    puts "$check: no extracted wires in $spef"
+    exit 1
+  }
+  read_spef $spef
+  if {[info exists ::env(CHECK_EDIT)]} {
+    puts "$check: applying $::env(CHECK_EDIT)"
+    uplevel #0 [list source $::env(CHECK_EDIT)]
+  }
+}
