@@ -176,7 +176,9 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check rou
 # With 10 jobs every check but the timing audits ends within the first hour,
 # and the audits of the two modes run side by side; with 3 they waited behind
 # DRC, mutants and gate-level runs. Each audit traces its 5,925 ports twice, at
-# 20 to 110 a minute as the machine's load changes, so it takes hours.
+# 20 to 110 a minute as the machine's load changes, so it takes hours. Run it
+# alone: its own process held 9.7 GB, and with a second run beside it on a
+# 47 GB machine it was killed for lack of memory.
 SIGNOFF_JOBS ?= 10
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record

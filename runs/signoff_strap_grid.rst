@@ -178,12 +178,15 @@ timing audit ended within 54 minutes, and all of them pass:
    N/A   frozen, antenna, rebuilt
 
 The timing audits of the two modes started 38 minutes in and ran side by
-side. While a second run (below) shared the machine they traced about 20
-ports a minute each (855 and 800 of 5,925 after 41 minutes); alone, about 55
-a minute (4,268 and 4,425 after 104 minutes). Each traces its ports twice.
-The shift mode's first pass ended about 2 hours 34 minutes into the run and
-the functional mode's a few minutes later; both were on their second pass
-when this record was written.
+side. About 88 minutes in, the kernel's out-of-memory killer stopped the
+run's own process (9.7 GB resident), while the run of 4abda97 below and a
+layout experiment shared the machine's 47 GB; the log ends after mutants,
+with no verdict. The two audit sessions ran on without it and wrote their
+last lines 4 h 20 min after the start, but no check read them, so clocks,
+sdc, constrained and exceptions were not judged, and the run recorded
+nothing. The audits traced about 20 ports a minute each while other runs
+shared the machine and up to about 110 alone, twice over 5,925 ports a mode.
+A whole run alone on the machine should end within about 4.5 hours.
 
 Because the record check comes after the audits, the same layout was also
 judged at commit 4abda97 by a run of every check except clocks, sdc,

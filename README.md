@@ -32,7 +32,7 @@ extracted parasitics. Hold is the worse of the slow and fast corners.
 | Hold | 8 ps uncertainty, SS and FF | WNS +5.1 ps at FF (sign-off), +6.8 ps by the flow's extraction | sign-off slack check, 4abda97 and c32e11e; final stage, de785e2 |
 | Leader loop | one cycle, cycle-exact | +49.9 ps; +52.4 plain against +62.0 restructured at placement | final stage, de785e2; runs record "Leader loop" |
 | Tag compare to banks | one cycle | +70.2 ps | final stage, de785e2 |
-| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +24.6 ps at SS, +24.1 ps at FF (port skew script; the sign-off clocks check did not finish) | `make port-skew`, de785e2 |
+| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +24.6 ps at SS, +24.1 ps at FF (port skew script; the sign-off clocks check was not judged) | `make port-skew`, de785e2 |
 | Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 64.3 ps on 12 of 21,013 pins, behind two leaf nets (clock slew script; open) | `make clock-slew`, de785e2 |
 | Load-hit latency | at most 8 cycles | 8 (bench_load_hit_latency) | sign-off bench, a9afb71 and later |
 | Line rate | at least 1.0 line a cycle | 1.000 (bench_line_rate) | sign-off bench, a9afb71 and later |
@@ -43,7 +43,7 @@ extracted parasitics. Hold is the worse of the slow and fast corners.
 | Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, de785e2; sign-off routing check, c32e11e |
 | Static IR drop | at most 3% a rail | 1.96% VDD, 2.11% VSS, at the dirty-mask macros | sign-off, c32e11e and 4abda97 |
 | DRC | no violation | 0 on the 110 windows that the deck drew | sign-off, c32e11e and 4abda97 |
-| Sign-off | SIGNOFF PASS | not reached: 24 checks pass; clocks, sdc, constrained and exceptions wait on the timing audit, which needs hours more than the other checks (see Open) | whole sign-off run, c32e11e; run of 4abda97 |
+| Sign-off | SIGNOFF PASS | not reached: 24 checks pass; clocks, sdc, constrained and exceptions not judged, since the whole run's process was killed for lack of memory (see Open); clocks would fail on clock slew | whole sign-off run, c32e11e; run of 4abda97 |
 
 ## Status
 
@@ -53,9 +53,9 @@ routed layout every sign-off check that has finished passes: slack in both
 modes at SS, TT and FF, electrical, IR drop, DRC, LVS, routing, equivalence,
 crossings, the bench at RTL and gate level, coverage, mutants and the rest.
 The four checks that read the sign-off timing audit (clocks, sdc,
-constrained and exceptions) had not finished when this page was written:
-the audit had traced the 5,925 ports of each mode once and was on its
-second pass. The project's
+constrained and exceptions) were not judged: the whole run's own process was
+killed for lack of memory while a second run shared the machine, and its
+audits ran on without it. The project's
 clock slew script finds two clock leaves over the typical-corner limit. The
 functional ECO is still ahead.
 
@@ -94,14 +94,15 @@ Closed:
 
 Open (all in `signoff/pending`):
 
-- clocks, sdc, constrained and exceptions: the sign-off timing audit on the
-  routed layout traces each mode's 5,925 ports twice, at 20 to 110 ports a
-  minute as the machine's load changes. In the whole run of c32e11e it
-  finished its first pass in both modes after about two hours and was on the
-  second when this page was written. The clocks row in `signoff/pending`
-  starts with 'tool:'. The port skew and clock slew scripts stand in for the
-  clocks check, and the early run on the placed layout, which passes in CI,
-  for the constraint checks.
+- clocks, sdc, constrained and exceptions were not judged on the routed
+  layout. The whole run of c32e11e passed its other 24 checks within 54
+  minutes, but the kernel's out-of-memory killer stopped its process (9.7 GB)
+  about 88 minutes in, while a second sign-off run and a layout experiment
+  shared the machine. Its two timing audits ran on alone and ended 4 h 20 min
+  after the start, so a whole run alone on the machine fits in a session. The
+  clocks check would fail anyway on clock slew (next item). The early run on
+  the placed layout, which passes in CI, stands in for the constraint checks,
+  and the port skew and clock slew scripts for the clocks check.
 - Clock slew: two clock leaf nets reach their registers with 64.3 and
   62.8 ps at the typical corner (limit 60 ps), through long detours on M7;
   every other leaf stays under 48 ps. A faster driver, clock routes off M7
