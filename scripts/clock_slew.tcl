@@ -32,10 +32,4 @@ foreach pin [all_registers -clock_pins] {
 set ok [expr {$count > 0 && $worst <= $limit_ps}]
 set line [format "%s clock_slew/%s %.1f ps at %s (limit %.1f ps, %d of %d clock pins over)" \
   [expr {$ok ? "PASS" : "FAIL"}] $corner $worst $worst_pin $limit_ps $over $count]
-puts $line
-set out [open $report_file w]
-puts $out $line
-close $out
-if {!$ok} {
-  exit 1
-}
+finish_check $ok $line $report_file

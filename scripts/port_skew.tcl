@@ -68,10 +68,4 @@ set limit [expr {$limit_share * $period}]
 set ok [expr {[dict size $port_clock_pins] > 0 && abs($worst) <= $limit}]
 set line [format "%s port_skew/%s %+.1f ps from the mean at %s (limit %.1f ps, %d registers)" \
   [expr {$ok ? "PASS" : "FAIL"}] $corner $worst $worst_pin $limit [dict size $port_clock_pins]]
-puts $line
-set out [open $report_file w]
-puts $out $line
-close $out
-if {!$ok} {
-  exit 1
-}
+finish_check $ok $line $report_file

@@ -36,3 +36,18 @@ proc read_extracted_stage {check} {
     uplevel #0 [list source $::env(CHECK_EDIT)]
   }
 }
+
+# Print a check's line, write it to the report and fail the run on a miss. A
+# broken-layout case writes a report of its own, beside the real one.
+proc finish_check {ok line report_file} {
+  if {[info exists ::env(CHECK_EDIT)]} {
+    set report_file [file rootname $report_file]_case.rpt
+  }
+  puts $line
+  set out [open $report_file w]
+  puts $out $line
+  close $out
+  if {!$ok} {
+    exit 1
+  }
+}
