@@ -88,7 +88,8 @@ Closed:
   detailed routing, the routed-layout check (unrouted nets, supply pins,
   router violations, slack at each corner), the early sign-off on the placed
   DEF, the floorplan and scan check, and the equivalence check. From a fresh
-  clone with an empty HOME it passed 8 of 8 in 2,849 s at c32e11e.
+  clone with an empty HOME it passed 8 of 8 in 2,849 s at c32e11e and in
+  2,845 s at ef29d03.
 - `runs/signoff.csv` holds the main figures of the run of 4abda97, written by
   `--record`.
 
