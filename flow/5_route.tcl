@@ -63,6 +63,11 @@ source flow/port_clocks.tcl
 set port_clock_margin 38.0
 speed_port_clocks $port_clock_margin
 
+# Extract again, since the routed repairs and the clock buffer swaps changed
+# nets after the first extraction, and later checks read this stage's wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_route.spef
+
 # Record what the router's last pass left, for the routed-layout check
 set violations [open $results_dir/reports/5_route_violations.txt w]
 puts $violations "router violations [detailed_route_num_drvs]"
