@@ -1,8 +1,9 @@
 include = "signoff/lsu.limits.toml"
 design = "design.json"
 
-# The clocks check traces about 6,000 ports on 131,000 cells, which takes hours
-patience = 3
+# The timing audit traces each of the 5,925 ports twice a mode, which took
+# about 3 h 40 min on the routed layout, over the 3 hours that patience 3 gave
+patience = 6
 
 [files]
 synth = "build/lsu/1_synth.v"
