@@ -272,7 +272,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not read
      - 0
      - not read
-   * - full_rows_gate_spread, same record
+   * - full_rows_gate_spread, same record and `signoff_whole_alone <signoff_whole_alone.rst>`_
      - 91,767
      - GDS
      - +17.3 extracted
@@ -281,3 +281,30 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 19,517 tracks over the adjusted capacity
      - 0
      - 19,249
+   * - gate_macro_gap (scratch), `signoff_whole_alone <signoff_whole_alone.rst>`_
+     - 91,767
+     - GDS
+     - +25.6 extracted
+     - 0
+     - +4.6 extracted
+     - 14,246 tracks over the adjusted capacity
+     - 0
+     - 19,703
+   * - gate_macro_side (scratch), same record
+     - 91,767
+     - GDS
+     - -2.1 extracted
+     - -5.0
+     - +9.6 extracted
+     - 19,661 tracks over the adjusted capacity
+     - 0
+     - 19,545
+   * - leaf_macro_split (scratch), same record
+     - 91,767
+     - GDS
+     - +11.2 extracted
+     - 0
+     - +5.7 extracted
+     - 26,521 tracks over the adjusted capacity
+     - 0
+     - 20,081

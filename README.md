@@ -18,46 +18,46 @@ The picture shows the final layout that the flow of commit de785e2 makes from th
 
 The RTL is frozen at commit a9afb71. The layout figures come from the final
 layout that the flow of commit de785e2 builds from it (the flow of 8e3bba9
-gives the same DEF), and the sign-off figures from the sign-off runs on that
-layout at commits c32e11e (whole run) and 4abda97 (every check but the four
-that read the timing audit, with `--record`), both in the runs record
-"Supply straps on M7, compact clock gates, and a whole sign-off run". The
+gives the same DEF), and the sign-off figures from the whole sign-off run on
+that layout at commit 7d66c0d, with `--record`, in the runs record "Whole
+sign-off run alone, and clock gates cut at macros". The runs of c32e11e and
+4abda97 ("Supply straps on M7, compact clock gates, and a whole sign-off
+run") gave the same figures. The
 flow's own slacks are at the slow corner (SS, 0.63 V, 100 C) in the
 functional mode with 5% OCV and the specification's uncertainty, on
 extracted parasitics. Hold is the worse of the slow and fast corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900.9 ps (1.11 GHz) | setup WNS +30.7 ps at SS (sign-off), +17.3 ps by the flow's extraction, TNS 0 | sign-off slack check, 4abda97 and c32e11e; final stage, de785e2 |
-| Hold | 8 ps uncertainty, SS and FF | WNS +5.1 ps at FF (sign-off), +6.8 ps by the flow's extraction | sign-off slack check, 4abda97 and c32e11e; final stage, de785e2 |
+| Core clock | 900.9 ps (1.11 GHz) | setup WNS +30.7 ps at SS (sign-off), +17.3 ps by the flow's extraction, TNS 0 | sign-off slack check, 7d66c0d; final stage, de785e2 |
+| Hold | 8 ps uncertainty, SS and FF | WNS +5.1 ps at FF (sign-off), +6.8 ps by the flow's extraction | sign-off slack check, 7d66c0d; final stage, de785e2 |
 | Leader loop | one cycle, cycle-exact | +49.9 ps; +52.4 plain against +62.0 restructured at placement | final stage, de785e2; runs record "Leader loop" |
 | Tag compare to banks | one cycle | +70.2 ps | final stage, de785e2 |
-| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +24.6 ps at SS, +24.1 ps at FF (port skew script; the sign-off clocks check was not judged) | `make port-skew`, de785e2 |
+| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +24.6 ps at SS, +24.1 ps at FF (port skew script; the sign-off clocks check has no verdict) | `make port-skew`, de785e2 |
 | Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 64.3 ps on 12 of 21,013 pins, behind two leaf nets (clock slew script; open) | `make clock-slew`, de785e2 |
 | Load-hit latency | at most 8 cycles | 8 (bench_load_hit_latency) | sign-off bench, a9afb71 and later |
 | Line rate | at least 1.0 line a cycle | 1.000 (bench_line_rate) | sign-off bench, a9afb71 and later |
 | Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 126,995 in the final layout with clock tree, hold and repair cells, 25 macros | synthesis and final stage, de785e2 |
 | SLVT share | at most 32% of cells | 20.5% | floorplan check on the final layout, de785e2 |
-| Outline (frozen) | rectangle, at most 1.3:1, west and east long | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795 um2 | floorplan of de785e2; plan, "Frozen outline"; sign-off goals 7 of 7, 4abda97 |
+| Outline (frozen) | rectangle, at most 1.3:1, west and east long | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795 um2 | floorplan of de785e2; plan, "Frozen outline"; sign-off goals 7 of 7, 7d66c0d |
 | Utilization | 57% at the start | 56.94% at the floorplan, 66.74% at the end | floorplan check, de785e2 |
-| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, de785e2; sign-off routing check, c32e11e |
-| Static IR drop | at most 3% a rail | 1.96% VDD, 2.11% VSS, at the dirty-mask macros | sign-off, c32e11e and 4abda97 |
-| DRC | no violation | 0 on the 110 windows that the deck drew | sign-off, c32e11e and 4abda97 |
-| Sign-off | SIGNOFF PASS | not reached: 24 checks pass; clocks, sdc, constrained and exceptions not judged, since the whole run's process was killed for lack of memory (see Open); clocks would fail on clock slew | whole sign-off run, c32e11e; run of 4abda97 |
+| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, de785e2; sign-off routing check, 7d66c0d |
+| Static IR drop | at most 3% a rail | 1.96% VDD, 2.11% VSS, at the dirty-mask macros | sign-off, 7d66c0d |
+| DRC | no violation | 0 on the 110 windows that the deck drew | sign-off, 7d66c0d |
+| Sign-off | SIGNOFF PASS | not reached (SIGNOFF FAIL): 24 checks pass; clocks, sdc, constrained and exceptions have no verdict, since the timing audit ran into its 3-hour time-out (see Open); clocks would fail on clock slew | whole sign-off run, 7d66c0d |
 
 ## Status
 
 The block is not signed off. The RTL is frozen, and the testbench, the
 protocol models and the layout flow are complete at full size. On the
-routed layout every sign-off check that has finished passes: slack in both
-modes at SS, TT and FF, electrical, IR drop, DRC, LVS, routing, equivalence,
+routed layout a whole sign-off run passes 24 checks: slack in both modes at
+SS, TT and FF, electrical, IR drop, DRC, LVS, routing, equivalence,
 crossings, the bench at RTL and gate level, coverage, mutants and the rest.
 The four checks that read the sign-off timing audit (clocks, sdc,
-constrained and exceptions) were not judged: the whole run's own process was
-killed for lack of memory while a second run shared the machine, and its
-audits ran on without it. The project's
-clock slew script finds two clock leaves over the typical-corner limit. The
-functional ECO is still ahead.
+constrained and exceptions) have no verdict, because the audit needs about
+3 h 40 min a mode and the configuration gave it 3 hours; it now gives 6. The
+project's clock slew script finds two clock leaves over the typical-corner
+limit. The functional ECO is still ahead.
 
 Closed:
 
@@ -90,25 +90,28 @@ Closed:
   DEF, the floorplan and scan check, and the equivalence check. From a fresh
   clone with an empty HOME it passed 8 of 8 in 2,849 s at c32e11e and in
   2,845 s at ef29d03.
-- `runs/signoff.csv` holds the main figures of the run of 4abda97, written by
-  `--record`.
+- `runs/signoff.csv` holds the main figures of the whole run of 7d66c0d,
+  written by `--record` (the same as those of the run of 4abda97).
 
 Open (all in `signoff/pending`):
 
-- clocks, sdc, constrained and exceptions were not judged on the routed
-  layout. The whole run of c32e11e passed its other 24 checks within 54
-  minutes, but the kernel's out-of-memory killer stopped its process (9.7 GB)
-  about 88 minutes in, while a second sign-off run and a layout experiment
-  shared the machine. Its two timing audits ran on alone and ended 4 h 20 min
-  after the start, so a whole run alone on the machine fits in a session. The
-  clocks check would fail anyway on clock slew (next item). The early run on
-  the placed layout, which passes in CI, stands in for the constraint checks,
-  and the port skew and clock slew scripts for the clocks check.
+- clocks, sdc, constrained and exceptions have no verdict on the routed
+  layout. In the whole run of 7d66c0d the timing audit, which traces each of
+  the 5,925 ports twice a mode, ran into its time-out of 180 minutes with
+  the second trace 56% (func) and 62% (shift) done. The configuration now
+  allows 6 hours (patience 6), so a whole run takes about 4.5 hours. The
+  clocks check would fail anyway on clock slew (next item). sdc, constrained
+  and exceptions stand in `signoff/pending` under a row of the project's
+  own, since the early run passes them and a row under a passing check would
+  fail it. The early run on the placed layout, which passes in CI, stands in
+  for the constraint checks, and the port skew and clock slew scripts for
+  the clocks check.
 - Clock slew: two clock leaf nets reach their registers with 64.3 and
-  62.8 ps at the typical corner (limit 60 ps), through long detours on M7;
-  every other leaf stays under 48 ps. A faster driver, clock routes off M7
-  and leaf buffers moved to their registers' centre did not cure it, so the
-  fix belongs on routed wires.
+  62.8 ps at the typical corner (limit 60 ps); every other leaf stays under
+  48 ps. Each has registers on both sides of a data bank, and the router
+  takes it round the bank. Cutting gate clusters at macros cures it in a
+  scratch layout (51.0 ps), but the project's equivalence proof could not
+  pair the gate copies there, so the change is not in the flow yet.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
   override the parameter).
 - The system-coherent flag of a fill reaches no port in this revision, so one
