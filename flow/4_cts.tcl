@@ -175,7 +175,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing -setup -max_buffer_percent $hold_buffer_percent
+repair_timing -setup {*}$tree_repair_args -max_buffer_percent $hold_buffer_percent
 
 # Free the delay cells for hold repair alone. The platform bars every xp size
 # for pin access, but one HB4xp67 holds an input as long as three BUFx2.

@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_limits
-  repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing {*}$tree_repair_args -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -45,15 +45,72 @@ proc compact {iterms} {
   return [expr {$count <= $clock_gate_cluster && ($count <= $clock_gate_least || [span $iterms] <= $clock_gate_span)}]
 }
 
+# A cluster whose box takes in part of a macro can have registers on two sides
+# of it, and its leaf net is then routed around the macro: two such leaves
+# beside the data banks had 140 um of wire and 64 ps of clock slew at the
+# typical corner, over the 60 ps allowed. Such a cluster is cut at its widest
+# gap between registers, across either side.
+proc straddles {iterms} {
+  global macro_boxes
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set lx [tcl::mathfunc::min {*}$xs]
+  set ux [tcl::mathfunc::max {*}$xs]
+  set ly [tcl::mathfunc::min {*}$ys]
+  set uy [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    lassign $box box_lx box_ly box_ux box_uy
+    if {$lx < $box_ux && $box_lx < $ux && $ly < $box_uy && $box_ly < $uy} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc gap_parts {iterms} {
+  set best_gap -1
+  foreach axis {0 1} {
+    set points [lsort -integer -index 0 [lmap iterm $iterms {
+      list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+    }]]
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set gap [expr {[lindex $points $index 0] - [lindex $points [expr {$index - 1}] 0]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best [list [lmap point [lrange $points 0 [expr {$index - 1}]] {lindex $point 1}] \
+          [lmap point [lrange $points $index end] {lindex $point 1}]]
+      }
+    }
+  }
+  return $best
+}
+
 proc clusters {iterms} {
-  if {[compact $iterms]} {
+  if {[llength $iterms] > 1 && [straddles $iterms]} {
+    set parts [gap_parts $iterms]
+  } elseif {[compact $iterms]} {
     return [list $iterms]
+  } else {
+    set parts [halves $iterms]
   }
   set result {}
-  foreach half [halves $iterms] {
-    lappend result {*}[clusters $half]
+  foreach part $parts {
+    lappend result {*}[clusters $part]
   }
   return $result
+}
+
+set macro_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 set gate_copies 0
@@ -68,11 +125,13 @@ foreach gate [[block] getInsts] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] == 0 || [compact $sinks]} {
+  if {[llength $sinks] == 0} {
     continue
   }
-
   set parts [clusters $sinks]
+  if {[llength $parts] == 1} {
+    continue
+  }
   foreach part [lrange $parts 1 end] index [lsearch -all [lrange $parts 1 end] *] {
     set name "[$gate getName]_part[expr {$index + 1}]"
     set copy [odb::dbInst_create [block] [$gate getMaster] $name]

@@ -124,6 +124,8 @@ set clock_gate_cluster 256
 set clock_gate_span 60.0
 set clock_gate_least 16
 set hold_margin 5
+# Setup repair options once the gates are copied; the tool hook adds its own
+set tree_repair_args {}
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
