@@ -5,5 +5,5 @@
 # that loses. scan_en is free during the repair, so that its slews count.
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+  -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -repair_args $tree_repair_args
 set_case_analysis 0 [get_ports scan_en]
