@@ -308,3 +308,12 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 26,521 tracks over the adjusted capacity
      - 0
      - 20,081
+   * - full_rows_gate_macro, same record
+     - 91,767
+     - GDS
+     - +16.9 extracted
+     - 0
+     - +4.2 extracted
+     - 15,927 tracks over the adjusted capacity
+     - 0
+     - 18,983

@@ -113,11 +113,67 @@ plain wires in a copy of the netlist. With the copies of the first 86 of the
 172 copied gates kept, the proof passes. Halving the other 86 led to
 u_input_queue.g_entry[1].g_lane[12].u_gate.u_icg: with only its copies kept
 the proof fails ("clock differs" at lane_addr[0]), and one of them takes its
-enable from an AND gate that the timing repair built anew, of the same function
-as the gate that feeds the others. With every copy but that gate's kept, the
-proof still fails, so other gates are affected too. The change is therefore
-not in the flow yet. The next try keeps the enable logic of the clock gates
-from being rebuilt, and is then judged by a whole run.
+enable from an AND gate that the timing repair built anew, of the same
+function as the gate that feeds the others. With every copy but that gate's
+kept, the proof still fails, so other gates were affected too.
+
+The flow of commit 6a2191f (commits 08d9ed1 and 6a2191f, layout
+full_rows_gate_macro) therefore cuts the clusters as in the first way, and
+keeps setup repair from rebuilding logic cones once the gates are copied, in
+the tree stage, the global-route rounds and the routed repairs. The
+equivalence proof then pairs every copy, and the project's scripts pass on
+the final layout:
+
+.. list-table:: Final layout, the flow's own figures and the project's scripts
+   :header-rows: 1
+
+   * - Figure
+     - full_rows_gate_spread (de785e2)
+     - full_rows_gate_macro (6a2191f)
+   * - Gate copies
+     - 493
+     - 747
+   * - Clock slew at TT, worst register pin
+     - 64.3 ps (12 pins over 60 ps)
+     - 35.9 ps
+   * - Worst port register at SS / FF
+     - +24.6 / +24.1 ps
+     - +30.8 / +25.9 ps
+   * - Register clock spread at SS / FF
+     - 37.1 / 36.7 ps
+     - 64.8 / 53.8 ps
+   * - Macro clock pins, latest at SS
+     - 549.4 ps (mean of registers 463.9 ps)
+     - 582.0 ps (mean of registers 468.1 ps)
+   * - Setup WNS at SS, extracted
+     - +17.3 ps
+     - +16.9 ps
+   * - Hold WNS at FF, extracted
+     - +6.8 ps
+     - +4.2 ps
+   * - Leader loop / tag to banks
+     - +49.9 / +70.2 ps
+     - +49.1 / +65.2 ps
+   * - Cells, cell area
+     - 126,995, 19,249 um2
+     - 124,725, 18,983 um2
+   * - SLVT share, utilization at the end
+     - 20.5%, 66.74%
+     - 17.5%, 66.22%
+   * - Router violations
+     - 0
+     - 0
+
+On that layout the route and floorplan checks pass, scan shift passes
+through 16 chains of 21,009 flops, the four-state reset run passes on both
+netlists, the equivalence proof passes in both steps, and each broken-input
+case fails as it should. A sign-off run of the slack and electrical checks
+alone on it passes both (36 of 36 and 13 of 13 items), with setup +20.3 ps
+at SS and hold +1.2 ps at FF, a thinner hold than the +5.1 ps of de785e2.
+The register clock spread grew because more
+gated branches of different depth hang off the tree; port registers stay
+within the 45.0 ps that ports allow, and no other check reads the spread. No
+whole sign-off run has judged this layout yet.
 
 Route stage extraction
 ----------------------

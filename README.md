@@ -22,7 +22,9 @@ gives the same DEF), and the sign-off figures from the whole sign-off run on
 that layout at commit 7d66c0d, with `--record`, in the runs record "Whole
 sign-off run alone, and clock gates cut at macros". The runs of c32e11e and
 4abda97 ("Supply straps on M7, compact clock gates, and a whole sign-off
-run") gave the same figures. The
+run") gave the same figures. The flow of commit 6a2191f builds a newer
+layout, with the clock gates also cut at the macros, which the second table
+below describes; no whole sign-off run has judged it yet. The
 flow's own slacks are at the slow corner (SS, 0.63 V, 100 C) in the
 functional mode with 5% OCV and the specification's uncertainty, on
 extracted parasitics. Hold is the worse of the slow and fast corners.
@@ -46,6 +48,21 @@ extracted parasitics. Hold is the worse of the slow and fast corners.
 | DRC | no violation | 0 on the 110 windows that the deck drew | sign-off, 7d66c0d |
 | Sign-off | SIGNOFF PASS | not reached (SIGNOFF FAIL): 24 checks pass; clocks, sdc, constrained and exceptions have no verdict, since the timing audit ran into its 3-hour time-out (see Open); clocks would fail on clock slew | whole sign-off run, 7d66c0d |
 
+The layout that the flow of commit 6a2191f builds (runs record "Whole
+sign-off run alone, and clock gates cut at macros"), by the flow's own
+extraction and the project's scripts:
+
+| Target | Measured | Source |
+|---|---|---|
+| Core clock | setup WNS +16.9 ps at SS, TNS 0; +20.3 ps by sign-off | final stage and route check, 6a2191f; sign-off slack and electrical checks alone (36 of 36, 13 of 13) |
+| Hold | WNS +4.2 ps at FF; +1.2 ps by sign-off | final stage and route check, 6a2191f; sign-off slack and electrical checks alone (36 of 36, 13 of 13) |
+| Port register skew | +30.8 ps at SS, +25.9 ps at FF (limit 45.0 ps) | `make port-skew`, 6a2191f |
+| Clock slew at registers | 35.9 ps at TT, no pin over 60 ps | `make clock-slew`, 6a2191f |
+| Size, SLVT share | 124,725 cells, 17.5% SLVT | floorplan check, 6a2191f |
+| Utilization | 66.22% at the end | floorplan check, 6a2191f |
+| Routing | 0 router violations, 0 unrouted nets | route check, 6a2191f |
+| Equivalence, scan, reset | RTL to layout proved; 16 chains shift; no control output unknown after reset | `make equiv`, `make scan-sim`, `make four-state`, 6a2191f |
+
 ## Status
 
 The block is not signed off. The RTL is frozen, and the testbench, the
@@ -55,9 +72,12 @@ SS, TT and FF, electrical, IR drop, DRC, LVS, routing, equivalence,
 crossings, the bench at RTL and gate level, coverage, mutants and the rest.
 The four checks that read the sign-off timing audit (clocks, sdc,
 constrained and exceptions) have no verdict, because the audit needs about
-3 h 40 min a mode and the configuration gave it 3 hours; it now gives 6. The
-project's clock slew script finds two clock leaves over the typical-corner
-limit. The functional ECO is still ahead.
+3 h 40 min a mode and the configuration gave it 3 hours; it now gives 6. On
+that layout the project's clock slew script found two clock leaves over the
+typical-corner limit. The flow now cuts the clock gate clusters at the
+macros, and its layout passes every project script, clock slew and port skew
+included, but no whole sign-off run has judged it yet. The functional ECO is
+still ahead.
 
 Closed:
 
@@ -88,30 +108,34 @@ Closed:
   detailed routing, the routed-layout check (unrouted nets, supply pins,
   router violations, slack at each corner), the early sign-off on the placed
   DEF, the floorplan and scan check, and the equivalence check. From a fresh
-  clone with an empty HOME it passed 8 of 8 in 2,849 s at c32e11e and in
-  2,845 s at ef29d03.
+  clone with an empty HOME it passed 8 of 8 in 2,856 s at 721d708 and in
+  2,641 s at 6a2191f, the last commit that changes the flow.
 - `runs/signoff.csv` holds the main figures of the whole run of 7d66c0d,
   written by `--record` (the same as those of the run of 4abda97).
 
 Open (all in `signoff/pending`):
 
-- clocks, sdc, constrained and exceptions have no verdict on the routed
+- clocks, sdc, constrained and exceptions have no verdict on a routed
   layout. In the whole run of 7d66c0d the timing audit, which traces each of
   the 5,925 ports twice a mode, ran into its time-out of 180 minutes with
   the second trace 56% (func) and 62% (shift) done. The configuration now
-  allows 6 hours (patience 6), so a whole run takes about 4.5 hours. The
-  clocks check would fail anyway on clock slew (next item). sdc, constrained
+  allows 6 hours (patience 6), so a whole run takes about 4.5 hours. On
+  that layout the clocks check would have failed anyway on clock slew (next
+  item). The layout of 6a2191f waits for its whole run. sdc, constrained
   and exceptions stand in `signoff/pending` under a row of the project's
   own, since the early run passes them and a row under a passing check would
   fail it. The early run on the placed layout, which passes in CI, stands in
   for the constraint checks, and the port skew and clock slew scripts for
   the clocks check.
-- Clock slew: two clock leaf nets reach their registers with 64.3 and
-  62.8 ps at the typical corner (limit 60 ps); every other leaf stays under
-  48 ps. Each has registers on both sides of a data bank, and the router
-  takes it round the bank. Cutting gate clusters at macros cures it in a
-  scratch layout (51.0 ps), but the project's equivalence proof could not
-  pair the gate copies there, so the change is not in the flow yet.
+- Clock slew, on the layout of de785e2: two clock leaf nets reach their
+  registers with 64.3 and 62.8 ps at the typical corner (limit 60 ps). Each
+  has registers on both sides of a data bank, and the router takes it round
+  the bank. The flow of 6a2191f cuts such gate clusters at the macros, and
+  keeps setup repair from rebuilding the gates' enable logic, which had
+  stopped the equivalence proof from pairing the copies; its layout reads
+  35.9 ps. The sign-off clocks check on it is next. Its hold at FF is thin:
+  +1.2 ps by the sign-off slack check, against +5.1 ps on the layout of
+  de785e2.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
   override the parameter).
 - The system-coherent flag of a fill reaches no port in this revision, so one
