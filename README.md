@@ -12,7 +12,7 @@ placed 40 times on the chiplet.
 
 <img src="doc/layout.png" alt="Layout of mahimahi_lsu" width="320">
 
-The picture shows the final layout that the flow of commit de785e2 makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the M7 bands kept free for the chiplet's north-south routes. The flow of 8e3bba9 builds the same DEF, byte for byte.
+The picture shows the final layout that the flow of commit 6a2191f makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the M7 bands kept free for the chiplet's north-south routes. The whole sign-off run judged the earlier layout of de785e2, which differs in its clock tree and repairs.
 
 ## Targets and results
 
