@@ -169,7 +169,15 @@ through 16 chains of 21,009 flops, the four-state reset run passes on both
 netlists, the equivalence proof passes in both steps, and each broken-input
 case fails as it should. A sign-off run of the slack and electrical checks
 alone on it passes both (36 of 36 and 13 of 13 items), with setup +20.3 ps
-at SS and hold +1.2 ps at FF, a thinner hold than the +5.1 ps of de785e2.
+at SS and hold +1.2 ps at FF, a thinner hold than the +5.1 ps of de785e2:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1934 s
+   PASS  slack        36 of 36 items passed, 1936 s
+   figures: period_ns=0.9009 setup_slack_ns=0.020255 hold_slack_ns=0.001247
+   SIGNOFF PARTIAL lsu (not signed off): 2 passed; not run: lock, design, ...
+
 The register clock spread grew because more
 gated branches of different depth hang off the tree; port registers stay
 within the 45.0 ps that ports allow, and no other check reads the spread. No
