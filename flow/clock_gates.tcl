@@ -9,8 +9,8 @@
 # Each such gate gets a copy for every cluster of up to clock_gate_cluster
 # registers within clock_gate_span (width plus height), cut by halves along the
 # longer side, so that all gated branches stay shallow and short. A cluster of
-# clock_gate_least registers or fewer is not cut again. The copies share the
-# enable and test enable of the gate.
+# clock_gate_least registers or fewer is not cut again, unless it spans a macro
+# (below). The copies share the enable and test enable of the gate.
 proc halves {iterms} {
   set points {}
   foreach iterm $iterms {
@@ -26,7 +26,8 @@ proc halves {iterms} {
     [lmap point [lrange $sorted $middle end] {lindex $point 2}]]
 }
 
-proc span {iterms} {
+# Box of the registers' locations, lower left and upper right, in DBU
+proc register_box {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -34,9 +35,14 @@ proc span {iterms} {
     lappend xs $x
     lappend ys $y
   }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc span {iterms} {
+  lassign [register_box $iterms] lx ly ux uy
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  return [expr {($ux - $lx + $uy - $ly) / double($dbu)}]
 }
 
 proc compact {iterms} {
@@ -52,17 +58,7 @@ proc compact {iterms} {
 # gap between registers, across either side.
 proc straddles {iterms} {
   global macro_boxes
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set lx [tcl::mathfunc::min {*}$xs]
-  set ux [tcl::mathfunc::max {*}$xs]
-  set ly [tcl::mathfunc::min {*}$ys]
-  set uy [tcl::mathfunc::max {*}$ys]
+  lassign [register_box $iterms] lx ly ux uy
   foreach box $macro_boxes {
     lassign $box box_lx box_ly box_ux box_uy
     if {$lx < $box_ux && $box_lx < $ux && $ly < $box_uy && $box_ly < $uy} {
