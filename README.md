@@ -109,8 +109,9 @@ Closed:
   router violations, slack at each corner), the early sign-off on the placed
   DEF, the floorplan and scan check, and the equivalence check. From a fresh
   clone with an empty HOME it passed 8 of 8 in 2,856 s at 721d708, in
-  2,641 s at 6a2191f and in 2,174 s at fae1d8a, the last commit that changes
-  the flow (the same DEF as 6a2191f).
+  2,641 s at 6a2191f and in 2,174 s at fae1d8a, a trial commit with the flow
+  of d1067e5, the last commit that changes the flow (the same DEF as
+  6a2191f).
 - `runs/signoff.csv` holds the main figures of the whole run of 7d66c0d,
   written by `--record` (the same as those of the run of 4abda97).
 
