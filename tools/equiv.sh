@@ -3,8 +3,10 @@
 set -euo pipefail
 
 netlist=${1:-}
-synth=build/lsu/1_synth.v
-stages=build/lsu/synth/stages
+results=${EQUIV_RESULTS:-build/lsu}
+synth=${EQUIV_SYNTH:-$results/1_synth.v}
+stages=${EQUIV_STAGES:-$results/synth/stages}
+design=${DESIGN_JSON:-design.json}
 data_banks=${DATA_BANKS:-16}
 threads=${EQUIV_THREADS:-8}
 wall=${EQUIV_WALL_S:-3600}
@@ -14,14 +16,14 @@ lib_dir=$flow_home/platforms/asap7/lib/NLDM
 [ -f "$synth" ] || { echo "equiv: FAIL, no synthesized netlist at $synth"; exit 1; }
 
 # Work in the resolved folder, with every input one folder below it
-mkdir -p build/equiv
-work=$(readlink -f build/equiv)
+mkdir -p "${EQUIV_WORK:-build/equiv}"
+work=$(readlink -f "${EQUIV_WORK:-build/equiv}")
 rm -rf "$work/in" "$work"/*.yaml "$work"/*.log "$work"/*.json
 mkdir -p "$work/in"
 
 # Take the newest layout database when no netlist is named
 if [ -z "$netlist" ]; then
-  layout=$(ls -t build/lsu/{3_place,4_cts,5_route,6_final}.odb 2>/dev/null | head -n 1 || true)
+  layout=$(ls -t "$results"/{3_place,4_cts,5_route,6_final}.odb 2>/dev/null | head -n 1 || true)
   if [ -n "$layout" ]; then
     echo "equiv: writing the netlist of $layout"
     printf 'read_db %s\nwrite_verilog %s\n' "$(readlink -f "$layout")" "$work/in/layout_raw.v" > "$work/write_netlist.tcl"
@@ -51,7 +53,7 @@ for lib in "${libs[@]}"; do
 done
 
 # Write the reference from the RTL in design.json, without the scan outputs
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 echo "equiv: reference from ${#rtl[@]} RTL files, DATA_BANKS=$data_banks"
 "${SYNTH:-gatesyn}" ref --top mahimahi_lsu "${lib_args[@]}" -G "DATA_BANKS=$data_banks" \
   --remove-port scan_out --findings "$work/in/ref.findings" \

@@ -43,8 +43,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the RTL named in design.json
-set handle [open design.json]
+# Read the RTL named in the design description, design.json unless the
+# environment names another
+set design_file design.json
+if {[info exists ::env(DESIGN_JSON)]} { set design_file $::env(DESIGN_JSON) }
+set handle [open $design_file]
 set design [read $handle]
 close $handle
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
