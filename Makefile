@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := final
 
 include tools/tools.mk
+include tools/eco.mk
 -include protocol/model.mk
 -include tb/bench.mk
 -include tools/sim.mk
@@ -95,6 +96,51 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/final.hash
 
 final: $(RESULTS_DIR)/6_final.gds
 
+# Second revision: system-scope loads miss on lines without the system-coherent
+# flag. Its RTL, bench and interface change by a patch on a copy, and its layout
+# by a script on the first revision's final database, which stays as it is.
+ECO_PATCH := eco/system_miss.patch
+ECO_SOURCE := build/eco
+ECO_RESULTS := build/lsu_eco
+
+# The checks of the second revision run in a make of their own with
+# RESULTS_DIR set to its folder, where these rules must not apply
+ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
+
+$(ECO_RESULTS)/source.hash: FORCE
+	@$(HASH) $@ "" $(ECO_PATCH) scripts/eco_source.py design.json $(RTL_FILES) \
+	  $(wildcard tb/*.sv tb/*.f models/*.sv) doc/interface.rst
+
+$(ECO_SOURCE)/design.json: $(ECO_RESULTS)/source.hash
+	$(PYTHON) scripts/eco_source.py $(ECO_PATCH) $(ECO_SOURCE)
+
+$(ECO_RESULTS)/synth.hash: FORCE $(ECO_SOURCE)/design.json
+	@$(HASH) $@ "DATA_BANKS=$(DATA_BANKS) $$(cat $(ECO_RESULTS)/source.hash)" tools/synth.tcl $(SDC_FILES) \
+	  tools/tools.mk tools/eco.mk
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_RESULTS)/synth.hash
+	@mkdir -p $(ECO_RESULTS)/logs
+	$(RUN_SYNTH_ECO) 2>&1 | tee $(ECO_RESULTS)/logs/1_synth.log
+
+$(ECO_RESULTS)/eco.hash: FORCE $(RESULTS_DIR)/6_final.gds
+	@$(HASH) $@ "$$(cat $(RESULTS_DIR)/final.hash)" flow/eco.tcl flow/scan_chains.tcl scripts/merge_gds.py $(FLOW_COMMON)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco.hash
+	@mkdir -p $(ECO_RESULTS)/logs
+	RESULTS_DIR=$(ECO_RESULTS) ECO_BASE_DIR=$(RESULTS_DIR) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_RESULTS)/logs/eco.log
+	$(PYTHON) scripts/merge_gds.py $(ECO_RESULTS)/6_final.def $@ 2>&1 | tee -a $(ECO_RESULTS)/logs/eco.log
+
+.PHONY: eco eco-signoff-run eco-views
+eco: $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.gds
+
+# Hand-off views of the second revision, from its final stage as it stands
+eco-views: eco
+	$(MAKE) --no-print-directory views RESULTS_DIR=$(ECO_RESULTS) -o $(ECO_RESULTS)/6_final.gds
+
+eco-signoff-run: eco
+	signoff run signoff/lsu_eco.toml -j $(SIGNOFF_JOBS) --record
+endif
+
 # Layout picture of the newest stage; PICTURE=doc/layout.png writes the one in the documents
 PICTURE ?= $(RESULTS_DIR)/layout.png
 PICTURE_WIDTH ?= 800
@@ -183,16 +229,30 @@ SIGNOFF_JOBS ?= 10
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record
 
+# The second revision runs its own sign-off, then the same scripts on its
+# layout, and its equivalence check
+ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state
+
 signoff: $(RESULTS_DIR)/6_final.gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final GATESIM_STAGE=6_final || failed="$$failed $$step"; \
 	done; \
+	for step in eco-signoff-run eco-equiv; do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "signoff: $$step, second revision"; \
+	  $(MAKE) --no-print-directory $$step RESULTS_DIR=$(ECO_RESULTS) CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final \
+	    GATESIM_STAGE=6_final || failed="$$failed $$step-eco"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # Layout products; synthesis stays
 clean:
+	rm -rf $(ECO_SOURCE) $(ECO_RESULTS)
 	rm -rf $(LOG_DIR) $(RESULTS_DIR)/reports $(RESULTS_DIR)/*.hash \
 	  $(addprefix $(RESULTS_DIR)/,2_floorplan.* 3_place.* 4_cts.* 5_route.* 5_1_global_route.* 6_final.* scan_chains.txt layout.png views)
