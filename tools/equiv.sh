@@ -121,6 +121,7 @@ verilog_design2_top: 'mahimahi_lsu'
 liberty_files: [$lib_list]
 registers: paired
 cloned_gates: allow
+${EQUIV_CLOCK_GATES:+clock_gates: $EQUIV_CLOCK_GATES}
 clock: ['clk', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
