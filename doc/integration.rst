@@ -34,6 +34,12 @@ mahimahi_lsu_func.sdc  Constraints of the functional mode
 mahimahi_lsu_shift.sdc Constraints of the scan shift mode
 ====================== =======================================================
 
+Run ``make eco-views`` for the ECO revision. It builds the revision with
+``make eco`` and writes the same files into ``build/lsu_eco/views``. The ECO
+revision keeps every cell of the base revision in its place and adds 11
+gates in former fill space. Its two new flops are spare flops of the base
+revision, so its scan chain 8 is two flops longer (1,315).
+
 The three SRAM masters (fakeram7_64x256, fakeram_256x64 and
 fakeregfile_64x64) are empty cells in the GDS, because the platform has no
 layout for them. Their layout must be merged where the chiplet GDS is

@@ -317,3 +317,12 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 15,927 tracks over the adjusted capacity
      - 0
      - 18,983
+   * - eco_system_miss (second revision), `eco_system_miss <eco_system_miss.rst>`_
+     - 91,767 with the ECO (the patched RTL alone synthesizes to 91,385)
+     - GDS, by ECO on full_rows_gate_macro
+     - +16.9 extracted
+     - 0
+     - +3.5 extracted
+     - not global-routed again (126 nets rerouted incrementally)
+     - 0
+     - 18,984

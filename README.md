@@ -63,6 +63,26 @@ extraction and the project's scripts:
 | Routing | 0 router violations, 0 unrouted nets | route check, 6a2191f |
 | Equivalence, scan, reset | RTL to layout proved; 16 chains shift; no control output unknown after reset | `make equiv`, `make scan-sim`, `make four-state`, 6a2191f |
 
+### Second revision
+
+The functional ECO adds CTRL bit 1 (SYSTEM_MISS): while it is set, a
+system-scope load misses on a line filled without the system-coherent flag
+and refills from the L2. `make eco` applies `eco/system_miss.patch` (RTL,
+bench and interface) to a copy in `build/eco`, synthesizes it, and runs
+`flow/eco.tcl` on the first revision's final database of 6a2191f. The
+figures below come from commit 215c491 (runs record "Functional ECO").
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Cells added or moved | at most 300, new flops on existing clock leaves and scan chains | 13 added (11 new gates and the 2 spare flops renamed), 0 moved, 14 spares used, 126 nets routed again; both flops are spares on the tag macro's clock leaf, in scan chain 8 | sign-off frozen check (7 of 7), 215c491 |
+| Frozen design | macros, clock tree and placement outside the change | ports, clock tree, placement, pins, pin order and outline unchanged, with the two renamed spare flops excepted | sign-off frozen check, 215c491 |
+| Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); the project's check proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, 215c491; `make eco-equiv` in CI, 3126158 |
+| Core clock, hold | as the first revision | setup WNS +16.9 ps at SS, hold WNS +3.5 ps at FF, tag to bank +49.4 ps (+65.2 before) | ECO stage, flow's extraction, 215c491 |
+| Routing | no violation | 0 router violations, 0 unrouted nets | routed-layout check, 215c491 and in CI |
+| Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.8 ps at SS and +25.9 ps at FF; clock slew 35.9 ps at TT; floorplan check 20 of 20 | project scripts on the layout of 215c491 |
+
+No whole sign-off run has judged the second revision yet.
+
 ## Status
 
 The block is not signed off. The RTL is frozen, and the testbench, the
@@ -76,8 +96,9 @@ constrained and exceptions) have no verdict, because the audit needs about
 that layout the project's clock slew script found two clock leaves over the
 typical-corner limit. The flow now cuts the clock gate clusters at the
 macros, and its layout passes every project script, clock slew and port skew
-included, but no whole sign-off run has judged it yet. The functional ECO is
-still ahead.
+included, but no whole sign-off run has judged it yet. The second revision
+is built by its ECO from that layout, and the sign-off equivalence, RTL and
+frozen checks pass on it, but no whole sign-off run has judged it.
 
 Closed:
 
@@ -145,7 +166,10 @@ Open (all in `signoff/pending`):
 - A second surviving mutant removes the miss unit's tag row read at the
   fill, which is redundant in this design (the row it reads cannot have
   changed), so no bench case can catch it.
-- The functional ECO and the second revision are not started.
+- The second revision has no whole sign-off run. Its sign-off equiv (6 of
+  6), rtl (6 of 6) and frozen (7 of 7) checks pass in runs of their own, and
+  so do the project's scripts and its equivalence check, which CI runs. Its
+  bench does not yet hold cases of CTRL bit 1.
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
@@ -165,7 +189,16 @@ clock tree, routing), `make final` adds fill, the DEF and the GDS, and
 the floorplan, routed-layout, port skew, clock slew, scan shift and
 four-state checks, each with its broken-input case, the clock report and the
 equivalence check. `make views`
-writes the hand-off views. Every stage keeps a database in `build/lsu/` and
+writes the hand-off views.
+
+`make eco` builds the second revision. It applies `eco/system_miss.patch`
+to a copy of the RTL, bench and interface in `build/eco`, synthesizes that
+copy into `build/lsu_eco`, and runs the ECO script `flow/eco.tcl` on the
+first revision's final database, which stays as it is. `make eco-equiv`
+proves the result equal to the patched RTL, `make eco-views` writes its
+hand-off views, and `signoff/lsu_eco.toml` is its sign-off configuration,
+with the same limits and a frozen table. `make signoff` runs the sign-off
+and the scripts of both revisions. Every stage keeps a database in `build/lsu/` and
 is redone only when the content of its inputs changes. `make model` runs the protocol models (outside CI).
 
 The project needs the machine's installed tools: the `signoff` command,
