@@ -131,6 +131,11 @@ settled) gave no answer within 15 minutes either. With the gates compared
 as the enables of their flops (``clock_gates: as_enables``), the job passed
 in under a minute, and its pass line names that assumption.
 
+CI, with the ECO, its routed-layout check and its equivalence check as
+steps of their own, passed 11 of 11 in 2,681 s from a fresh clone at
+commit 3126158, and the DEFs of both revisions were the same byte for byte
+as those of the build in the checkout.
+
 Not run
 -------
 

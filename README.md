@@ -128,11 +128,14 @@ Closed:
 - CI (`.ci/run`): bench, coverage and mutant sign-off, the flow through
   detailed routing, the routed-layout check (unrouted nets, supply pins,
   router violations, slack at each corner), the early sign-off on the placed
-  DEF, the floorplan and scan check, and the equivalence check. From a fresh
-  clone with an empty HOME it passed 8 of 8 in 2,856 s at 721d708, in
+  DEF, the floorplan and scan check, and the equivalence check, and for the
+  second revision its ECO, routed-layout check and equivalence check. From a
+  fresh clone with an empty HOME it passed 8 of 8 in 2,856 s at 721d708, in
   2,641 s at 6a2191f and in 2,174 s at fae1d8a, a trial commit with the flow
-  of d1067e5, the last commit that changes the flow (the same DEF as
-  6a2191f).
+  of d1067e5, the last commit that changes the first revision's flow (the
+  same DEF as 6a2191f). With the second revision's steps it passed 11 of 11
+  in 2,681 s at 3126158, and both revisions' DEFs equalled those of the
+  build in the checkout byte for byte.
 - `runs/signoff.csv` holds the main figures of the whole run of 7d66c0d,
   written by `--record` (the same as those of the run of 4abda97).
 
