@@ -79,6 +79,7 @@ figures below come from commit 215c491 (runs record "Functional ECO").
 | Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); the project's check proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, 215c491; `make eco-equiv` in CI, 3126158 |
 | Core clock, hold | as the first revision | setup WNS +16.9 ps at SS, hold WNS +3.5 ps at FF, tag to bank +49.4 ps (+65.2 before) | ECO stage, flow's extraction, 215c491 |
 | Routing | no violation | 0 router violations, 0 unrouted nets | routed-layout check, 215c491 and in CI |
+| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15, coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off design, bench, coverage and mutants on `signoff/lsu_eco.toml`, 68db9b9 |
 | Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.8 ps at SS and +25.9 ps at FF; clock slew 35.9 ps at TT; floorplan check 20 of 20 | project scripts on the layout of 215c491 |
 
 No whole sign-off run has judged the second revision yet.
@@ -98,7 +99,8 @@ typical-corner limit. The flow now cuts the clock gate clusters at the
 macros, and its layout passes every project script, clock slew and port skew
 included, but no whole sign-off run has judged it yet. The second revision
 is built by its ECO from that layout, and the sign-off equivalence, RTL and
-frozen checks pass on it, but no whole sign-off run has judged it.
+frozen checks pass on it, and so do its bench, coverage and mutant checks
+with the cases of CTRL bit 1, but no whole sign-off run has judged it.
 
 Closed:
 
@@ -129,7 +131,8 @@ Closed:
   detailed routing, the routed-layout check (unrouted nets, supply pins,
   router violations, slack at each corner), the early sign-off on the placed
   DEF, the floorplan and scan check, and the equivalence check, and for the
-  second revision its ECO, routed-layout check and equivalence check. From a
+  second revision its ECO, routed-layout check, equivalence check and the
+  sign-off bench, coverage and mutant checks. From a
   fresh clone with an empty HOME it passed 8 of 8 in 2,856 s at 721d708, in
   2,641 s at 6a2191f and in 2,174 s at fae1d8a, a trial commit with the flow
   of d1067e5, the last commit that changes the first revision's flow (the
@@ -164,15 +167,19 @@ Open (all in `signoff/pending`):
   de785e2.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
   override the parameter).
-- The system-coherent flag of a fill reaches no port in this revision, so one
-  mutant survives every run; the functional ECO makes it visible.
+- The system-coherent flag of a fill reaches no port in the first revision,
+  so one mutant survives every run of its bench. In the second revision the
+  flag decides system-scope loads under SYSTEM_MISS, and the run system_miss
+  catches that mutant (30 of 30 caught).
 - A second surviving mutant removes the miss unit's tag row read at the
   fill, which is redundant in this design (the row it reads cannot have
   changed), so no bench case can catch it.
-- The second revision has no whole sign-off run. Its sign-off equiv (6 of
-  6), rtl (6 of 6) and frozen (7 of 7) checks pass in runs of their own, and
-  so do the project's scripts and its equivalence check, which CI runs. Its
-  bench does not yet hold cases of CTRL bit 1.
+- The second revision has no whole sign-off run, since a whole run takes
+  about 4.5 hours and only one runs at a time. Its sign-off equiv (6 of 6),
+  rtl (6 of 6), frozen (7 of 7), design, bench, coverage and mutants checks
+  pass in runs of their own, and so do the project's scripts and its
+  equivalence check. CI runs its ECO, routed-layout, equivalence, bench,
+  coverage and mutant checks. No gate-level run of its bench has been made.
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
