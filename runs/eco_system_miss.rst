@@ -136,7 +136,51 @@ steps of their own, passed 11 of 11 in 2,681 s from a fresh clone at
 commit 3126158, and the DEFs of both revisions were the same byte for byte
 as those of the build in the checkout.
 
+Bench
+-----
+
+The patch also carries the bench of the change (commit 68db9b9). The
+reference model keeps CTRL bit 1 and the system-coherent flag of each way,
+and the new run system_miss holds eight cases: refills of lines that a
+narrower scope filled, bit 1 clear, loads of every scope on both kinds of
+fill, bit 1 changed among loads in flight, dirty bytes written back ahead of
+the refill, CONFIG writes that must leave the bit, lines loaded one epoch
+after a fill in an even epoch, and reset. Each case was run on three kinds of
+bad RTL in scratch copies:
+
+.. list-table:: Bench on bad RTL, sign-off bench check
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - First revision
+     - 10 of 15 items fail; first message "system_miss_refill: scope 3 load
+       of line 00080000043 hit, expected a miss and a read"
+   * - Epoch bit 0 of a way without the flag inverted into the compare
+     - 10 of 15 items fail, the stale-epoch case among them ("epoch 0 to 1:
+       scope 3 load of line 00080000078 hit, expected a miss and a read")
+   * - Flag read as always set
+     - 10 of 15 items fail, the same cases as on the first revision
+
+The second row is the XOR marking that the sign-off equivalence check caught
+in the layout, so the bench now catches it at RTL as well. On the second
+revision the sign-off run of design, bench, coverage and mutants passes:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  bench        15 of 15 items passed, 366 s
+   PASS  coverage     3 of 3 items passed, 497 s
+   PASS  mutants      2 of 2 items passed, 995 s
+           note: survivor 107 (control): lsu_miss_unit.sv:270: '(state == FILL_WAIT) && fill_valid' stuck at 0, in the logic of u_miss_unit.tag_read
+
+Mutant 21, which sets the system flag of an agent-scope fill and survives
+the first revision's bench, is caught (30 of 30). Mutant 107 survives in
+both revisions for the reason given in the pending list.
+
 Not run
 -------
+
+No gate-level run of the second revision's bench has been made.
 
 No whole sign-off run has judged the second revision.
