@@ -215,6 +215,20 @@ layout run records instead.
        credit, each of which gives a counterexample
      - make model, and the eight new cases in +test=protocol
      - pass; eleven switches each fail
+   * - E1
+     - The first ECO of SYSTEM_MISS marked a way without the system flag by
+       inverting its stored epoch bit 0 into the compare. A line one epoch
+       older whose epoch differs from the current one only in bit 0 then
+       compares equal and hits with stale data. The bench had no case of
+       CTRL bit 1, so only the sign-off equivalence check saw it (19
+       registers and the 16 bank enables differ)
+     - high
+     - The ECO forces bit 0 of the compare to the complement of the current
+       epoch's bit 0 on a killed way, so the compare always fails there
+     - Sign-off equiv on the second revision, and the case
+       system_miss_stale_epoch (+test=system_miss), which fails on the
+       inverting tag stage
+     - pass at 68db9b9 (equiv 6 of 6 at 215c491)
 
 The review also recomputed the rest of the plan and found it sound: the
 address split and tag word, the bank and dirty-mask mapping, the pairing at
