@@ -20,7 +20,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - Overflow
      - DRC
      - Cell area (um2)
-   * - `place_unclocked <place_unclocked.rst>`_
+   * - `Placement with unclocked scan flops <place_unclocked.rst>`_
      - 93,884
      - placement
      - +83.4, flops untimed
@@ -38,7 +38,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not routed
      - not routed
      - 17,327
-   * - cts_macro_leaves, `cts_macro_clock <cts_macro_clock.rst>`_
+   * - cts_macro_leaves, `Macro clock pins on the register tree <cts_macro_clock.rst>`_
      - 93,329
      - clock tree
      - -13.1
@@ -56,7 +56,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not routed
      - not routed
      - 19,490
-   * - `cts_scan_order <cts_scan_order.rst>`_
+   * - `Scan chain order and hold <cts_scan_order.rst>`_
      - 93,445
      - clock tree
      - -2.2
@@ -65,7 +65,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not routed
      - not routed
      - 19,331
-   * - `cts_slvt_buffers <cts_slvt_buffers.rst>`_
+   * - `Clock tree of SLVT buffers <cts_slvt_buffers.rst>`_
      - 93,445
      - clock tree
      - +2.5
@@ -74,7 +74,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not routed
      - not routed
      - 19,894
-   * - route_upright_masks, `route_dirty_wall <route_dirty_wall.rst>`_
+   * - route_upright_masks, `Dirty-mask wall at global routing <route_dirty_wall.rst>`_
      - 93,445
      - global route, failed
      - not timed
@@ -83,7 +83,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 39% of the die over capacity
      - not run
      - 19,331
-   * - route_side_masks, `route_global_timing <route_global_timing.rst>`_
+   * - route_side_masks, `Setup on global routes <route_global_timing.rst>`_
      - 93,089
      - global route
      - -221.4
@@ -92,7 +92,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 19,831 tracks over the adjusted capacity
      - not run
      - 20,369
-   * - route_side_rounds, `route_detail_first <route_detail_first.rst>`_
+   * - route_side_rounds, `First detailed routes <route_detail_first.rst>`_
      - 93,089
      - detailed route, stopped
      - -39.8 on global routes
@@ -110,7 +110,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 9,488 tracks over the adjusted capacity
      - 4,713
      - 21,126
-   * - `route_upright_pairs <route_upright_pairs.rst>`_
+   * - `Dirty masks upright in facing pairs <route_upright_pairs.rst>`_
      - 91,548
      - global route, stopped at the slack limit
      - -80.2 on global routes
@@ -119,7 +119,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 25,058 tracks over the adjusted capacity
      - not run
      - 21,237
-   * - mask_rows_tag_line, `route_mask_rows <route_mask_rows.rst>`_
+   * - mask_rows_tag_line, `Dirty masks in rows beside the bank rows <route_mask_rows.rst>`_
      - 91,548
      - global route, stopped in round 3
      - -82.1 on global routes (round 2)
@@ -146,7 +146,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 21,683 tracks over the adjusted capacity
      - not run
      - 20,020
-   * - cts_hold_before, `cts_hold_cells <cts_hold_cells.rst>`_
+   * - cts_hold_before, `Hold cells at the clock tree <cts_hold_cells.rst>`_
      - 91,548
      - clock tree
      - +8.5
@@ -164,7 +164,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not routed
      - not routed
      - 18,771
-   * - full_rows_first, `route_clean <route_clean.rst>`_
+   * - full_rows_first, `Clean detailed route with the dirty masks in rows <route_clean.rst>`_
      - 91,548
      - detailed route
      - -18.1 on global routes
@@ -191,7 +191,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 26,331 tracks over the adjusted capacity
      - 0
      - 20,037
-   * - full_rows_estimates, `route_signoff <route_signoff.rst>`_
+   * - full_rows_estimates, `Routed layout against the sign-off timing checks <route_signoff.rst>`_
      - 91,767
      - GDS
      - +11.9 extracted
@@ -245,7 +245,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 23,205 tracks over the adjusted capacity
      - 0
      - 19,222
-   * - full_rows_mask_grid, `route_signoff <route_signoff.rst>`_ and `ir_mask_grid <ir_mask_grid.rst>`_
+   * - full_rows_mask_grid, `Routed layout against the sign-off timing checks <route_signoff.rst>`_ and `Static drop at the dirty masks <ir_mask_grid.rst>`_
      - 91,767
      - GDS
      - +10.2 extracted
@@ -254,7 +254,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 29,319 tracks over the adjusted capacity
      - 0
      - 19,409
-   * - full_rows_port_clocks, `signoff_frozen <signoff_frozen.rst>`_
+   * - full_rows_port_clocks, `Whole sign-off run on the frozen RTL <signoff_frozen.rst>`_
      - 91,767
      - GDS
      - +10.2 extracted
@@ -263,7 +263,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 29,343 tracks over the adjusted capacity
      - 0
      - 19,409
-   * - full_rows_strap_grid, `signoff_strap_grid <signoff_strap_grid.rst>`_
+   * - full_rows_strap_grid, `Supply straps on M7, compact clock gates, and a whole sign-off run <signoff_strap_grid.rst>`_
      - 91,767
      - GDS
      - +10.3 extracted
@@ -272,7 +272,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not read
      - 0
      - not read
-   * - full_rows_gate_spread, same record and `signoff_whole_alone <signoff_whole_alone.rst>`_
+   * - full_rows_gate_spread, same record and `Whole sign-off run alone, and clock gates cut at macros <signoff_whole_alone.rst>`_
      - 91,767
      - GDS
      - +17.3 extracted
@@ -281,7 +281,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 19,517 tracks over the adjusted capacity
      - 0
      - 19,249
-   * - gate_macro_gap (scratch), `signoff_whole_alone <signoff_whole_alone.rst>`_
+   * - gate_macro_gap (scratch), `Whole sign-off run alone, and clock gates cut at macros <signoff_whole_alone.rst>`_
      - 91,767
      - GDS
      - +25.6 extracted
@@ -317,7 +317,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 15,927 tracks over the adjusted capacity
      - 0
      - 18,983
-   * - eco_system_miss (second revision), `eco_system_miss <eco_system_miss.rst>`_
+   * - eco_system_miss (second revision), `Functional ECO: system-scope loads miss without the system-coherent flag <eco_system_miss.rst>`_
      - 91,767 with the ECO (the patched RTL alone synthesizes to 91,385)
      - GDS, by ECO on full_rows_gate_macro
      - +16.9 extracted
