@@ -137,8 +137,9 @@ Closed:
   2,641 s at 6a2191f and in 2,174 s at fae1d8a, a trial commit with the flow
   of d1067e5, the last commit that changes the first revision's flow (the
   same DEF as 6a2191f). With the second revision's steps it passed 11 of 11
-  in 2,681 s at 3126158, and both revisions' DEFs equalled those of the
-  build in the checkout byte for byte.
+  in 2,681 s at 3126158, and 12 of 12 in 3,852 s at 6095ded with the
+  second revision's bench, coverage and mutants; both times both revisions'
+  DEFs equalled those of the build in the checkout byte for byte.
 - `runs/signoff.csv` holds the main figures of the whole run of 7d66c0d,
   written by `--record` (the same as those of the run of 4abda97).
 
