@@ -178,9 +178,14 @@ Mutant 21, which sets the system flag of an agent-scope fill and survives
 the first revision's bench, is caught (30 of 30). Mutant 107 survives in
 both revisions for the reason given in the pending list.
 
+At commit 683672e the sign-off gatesim check ran the 11 bench runs on the
+second revision's synthesized and layout netlists, and passed 22 of 22
+items in 1,533 s.
+
 Not run
 -------
 
-No gate-level run of the second revision's bench has been made.
+No whole sign-off run has judged the second revision, so its timing audit,
+slack at every corner, IR drop, DRC and LVS have not been judged.
 
 No whole sign-off run has judged the second revision.

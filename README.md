@@ -79,7 +79,7 @@ figures below come from commit 215c491 (runs record "Functional ECO").
 | Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); the project's check proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, 215c491; `make eco-equiv` in CI, 3126158 |
 | Core clock, hold | as the first revision | setup WNS +16.9 ps at SS, hold WNS +3.5 ps at FF, tag to bank +49.4 ps (+65.2 before) | ECO stage, flow's extraction, 215c491 |
 | Routing | no violation | 0 router violations, 0 unrouted nets | routed-layout check, 215c491 and in CI |
-| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15, coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off design, bench, coverage and mutants on `signoff/lsu_eco.toml`, 68db9b9 |
+| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15, coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off design, bench, coverage and mutants on `signoff/lsu_eco.toml`, 68db9b9; gatesim 22 of 22 on both netlists, 683672e |
 | Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.8 ps at SS and +25.9 ps at FF; clock slew 35.9 ps at TT; floorplan check 20 of 20 | project scripts on the layout of 215c491 |
 
 No whole sign-off run has judged the second revision yet.
@@ -177,10 +177,11 @@ Open (all in `signoff/pending`):
   changed), so no bench case can catch it.
 - The second revision has no whole sign-off run, since a whole run takes
   about 4.5 hours and only one runs at a time. Its sign-off equiv (6 of 6),
-  rtl (6 of 6), frozen (7 of 7), design, bench, coverage and mutants checks
+  rtl (6 of 6), frozen (7 of 7), design, bench, coverage, mutants and gatesim checks
   pass in runs of their own, and so do the project's scripts and its
   equivalence check. CI runs its ECO, routed-layout, equivalence, bench,
-  coverage and mutant checks. No gate-level run of its bench has been made.
+  coverage and mutant checks. The sign-off gatesim check runs its 11 bench
+  runs on its synthesized and layout netlists (22 of 22 pass, at 683672e).
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
