@@ -177,11 +177,11 @@ Open (all in `signoff/pending`):
   changed), so no bench case can catch it.
 - The second revision has no whole sign-off run, since a whole run takes
   about 4.5 hours and only one runs at a time. Its sign-off equiv (6 of 6),
-  rtl (6 of 6), frozen (7 of 7), design, bench, coverage, mutants and gatesim checks
-  pass in runs of their own, and so do the project's scripts and its
+  rtl (6 of 6), frozen (7 of 7), design, bench, coverage, mutants and
+  gatesim (22 of 22, the 11 bench runs on both netlists, at 683672e)
+  checks pass in runs of their own, and so do the project's scripts and its
   equivalence check. CI runs its ECO, routed-layout, equivalence, bench,
-  coverage and mutant checks. The sign-off gatesim check runs its 11 bench
-  runs on its synthesized and layout netlists (22 of 22 pass, at 683672e).
+  coverage and mutant checks.
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
