@@ -222,7 +222,7 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check rou
 # With 10 jobs every check but the timing audits ends within the first hour,
 # and the audits of the two modes run side by side; with 3 they waited behind
 # DRC, mutants and gate-level runs. Each audit traces its 5,925 ports twice,
-# which took about 3 h 40 min, so a whole run takes about 4.5 hours. Run it
+# which took about 5 h 15 min, so a whole run takes about 6 hours. Run it
 # alone: its own process held 9.7 GB, and with a second run beside it on a
 # 47 GB machine it was killed for lack of memory.
 SIGNOFF_JOBS ?= 10

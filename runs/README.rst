@@ -308,7 +308,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 26,521 tracks over the adjusted capacity
      - 0
      - 20,081
-   * - full_rows_gate_macro, same record
+   * - full_rows_gate_macro, same record and `Whole sign-off run on the layout with clock gates cut at macros <signoff_gate_macro.rst>`_
      - 91,767
      - GDS
      - +16.9 extracted

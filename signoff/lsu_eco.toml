@@ -3,7 +3,7 @@ include = ["signoff/lsu.limits.toml", "signoff/lsu_common.toml"]
 # The second revision: the patched copy of the sources, its synthesis, and the
 # layout that the ECO script makes from the first revision's final database
 design = "build/eco/design.json"
-patience = 6
+patience = 8
 
 [files]
 synth = "build/lsu_eco/1_synth.v"

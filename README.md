@@ -12,56 +12,38 @@ placed 40 times on the chiplet.
 
 <img src="doc/layout.png" alt="Layout of mahimahi_lsu" width="320">
 
-The picture shows the final layout that the flow of commit 6a2191f makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the M7 bands kept free for the chiplet's north-south routes. The whole sign-off run judged the earlier layout of de785e2, which differs in its clock tree and repairs.
+The picture shows the final layout that the flow of commit 6a2191f makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the M7 bands kept free for the chiplet's north-south routes. The whole sign-off run of f59b61f judged this layout.
 
 ## Targets and results
 
 The RTL is frozen at commit a9afb71. The layout figures come from the final
-layout that the flow of commit de785e2 builds from it (the flow of 8e3bba9
-gives the same DEF), and the sign-off figures from the whole sign-off run on
-that layout at commit 7d66c0d, with `--record`, in the runs record "Whole
-sign-off run alone, and clock gates cut at macros". The runs of c32e11e and
-4abda97 ("Supply straps on M7, compact clock gates, and a whole sign-off
-run") gave the same figures. The flow of commit 6a2191f builds a newer
-layout, with the clock gates also cut at the macros, which the second table
-below describes; no whole sign-off run has judged it yet. The
+layout that the flow of commit 6a2191f builds from it (rebuilt at f59b61f,
+whose flow is the same), and the sign-off figures from the whole sign-off
+run on that layout at commit f59b61f, with `--record`, in the runs record
+"Whole sign-off run on the layout with clock gates cut at macros". The
 flow's own slacks are at the slow corner (SS, 0.63 V, 100 C) in the
 functional mode with 5% OCV and the specification's uncertainty, on
 extracted parasitics. Hold is the worse of the slow and fast corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900.9 ps (1.11 GHz) | setup WNS +30.7 ps at SS (sign-off), +17.3 ps by the flow's extraction, TNS 0 | sign-off slack check, 7d66c0d; final stage, de785e2 |
-| Hold | 8 ps uncertainty, SS and FF | WNS +5.1 ps at FF (sign-off), +6.8 ps by the flow's extraction | sign-off slack check, 7d66c0d; final stage, de785e2 |
-| Leader loop | one cycle, cycle-exact | +49.9 ps; +52.4 plain against +62.0 restructured at placement | final stage, de785e2; runs record "Leader loop" |
-| Tag compare to banks | one cycle | +70.2 ps | final stage, de785e2 |
-| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +24.6 ps at SS, +24.1 ps at FF (port skew script; the sign-off clocks check has no verdict) | `make port-skew`, de785e2 |
-| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 64.3 ps on 12 of 21,013 pins, behind two leaf nets (clock slew script; open) | `make clock-slew`, de785e2 |
+| Core clock | 900.9 ps (1.11 GHz) | setup WNS +20.3 ps at SS (sign-off), +16.9 ps by the flow's extraction, TNS 0 | sign-off slack check, f59b61f; final stage, 6a2191f |
+| Hold | 8 ps uncertainty, SS and FF | WNS +1.2 ps at FF (sign-off), +4.2 ps by the flow's extraction | sign-off slack check, f59b61f; final stage, 6a2191f |
+| Leader loop | one cycle, cycle-exact | +49.1 ps; +52.4 plain against +62.0 restructured at placement | final stage, 6a2191f; runs record "Leader loop, plain and restructured" |
+| Tag compare to banks | one cycle | +65.2 ps | final stage, 6a2191f |
+| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +26.8 ps at SS, +23.5 ps at FF (sign-off); +30.8 and +25.9 ps over every register and macro pin (port skew script) | sign-off clocks check, f59b61f; `make port-skew`, f59b61f |
+| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 35.6 ps, 0 of 21,013 pins over (sign-off); 35.9 ps (clock slew script) | sign-off clocks check, f59b61f; `make clock-slew`, f59b61f |
 | Load-hit latency | at most 8 cycles | 8 (bench_load_hit_latency) | sign-off bench, a9afb71 and later |
 | Line rate | at least 1.0 line a cycle | 1.000 (bench_line_rate) | sign-off bench, a9afb71 and later |
-| Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 126,995 in the final layout with clock tree, hold and repair cells, 25 macros | synthesis and final stage, de785e2 |
-| SLVT share | at most 32% of cells | 20.5% | floorplan check on the final layout, de785e2 |
-| Outline (frozen) | rectangle, at most 1.3:1, west and east long | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795 um2 | floorplan of de785e2; plan, "Frozen outline"; sign-off goals 7 of 7, 7d66c0d |
-| Utilization | 57% at the start | 56.94% at the floorplan, 66.74% at the end | floorplan check, de785e2 |
-| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, de785e2; sign-off routing check, 7d66c0d |
-| Static IR drop | at most 3% a rail | 1.96% VDD, 2.11% VSS, at the dirty-mask macros | sign-off, 7d66c0d |
-| DRC | no violation | 0 on the 110 windows that the deck drew | sign-off, 7d66c0d |
-| Sign-off | SIGNOFF PASS | not reached (SIGNOFF FAIL): 24 checks pass; clocks, sdc, constrained and exceptions have no verdict, since the timing audit ran into its 3-hour time-out (see Open); clocks would fail on clock slew | whole sign-off run, 7d66c0d |
-
-The layout that the flow of commit 6a2191f builds (runs record "Whole
-sign-off run alone, and clock gates cut at macros"), by the flow's own
-extraction and the project's scripts:
-
-| Target | Measured | Source |
-|---|---|---|
-| Core clock | setup WNS +16.9 ps at SS, TNS 0; +20.3 ps by sign-off | final stage and route check, 6a2191f; sign-off slack and electrical checks alone (36 of 36, 13 of 13) |
-| Hold | WNS +4.2 ps at FF; +1.2 ps by sign-off | final stage and route check, 6a2191f; sign-off slack and electrical checks alone (36 of 36, 13 of 13) |
-| Port register skew | +30.8 ps at SS, +25.9 ps at FF (limit 45.0 ps) | `make port-skew`, 6a2191f |
-| Clock slew at registers | 35.9 ps at TT, no pin over 60 ps | `make clock-slew`, 6a2191f |
-| Size, SLVT share | 124,725 cells, 17.5% SLVT | floorplan check, 6a2191f |
-| Utilization | 66.22% at the end | floorplan check, 6a2191f |
-| Routing | 0 router violations, 0 unrouted nets | route check, 6a2191f |
-| Equivalence, scan, reset | RTL to layout proved; 16 chains shift; no control output unknown after reset | `make equiv`, `make scan-sim`, `make four-state`, 6a2191f |
+| Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 124,725 in the final layout with clock tree, hold and repair cells, 25 macros | synthesis and final stage, 6a2191f |
+| SLVT share | at most 32% of cells | 17.5% | floorplan check on the final layout, f59b61f |
+| Outline (frozen) | rectangle, at most 1.3:1, west and east long | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795 um2 | floorplan check, f59b61f; plan, "Frozen outline"; sign-off goals 7 of 7, f59b61f |
+| Utilization | 57% at the start | 56.94% at the floorplan, 66.22% at the end | floorplan check, f59b61f |
+| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, f59b61f; sign-off routing check, f59b61f |
+| Static IR drop | at most 3% a rail | 2.21% VDD, 2.12% VSS | sign-off ir check, f59b61f |
+| DRC | no violation | 0 on the 110 windows that the deck drew | sign-off drc check, f59b61f |
+| Equivalence, scan, reset | RTL to layout proved; every chain shifts; no control output unknown after reset | sign-off equiv and rtl pass; 16 chains of 1,313 to 1,314 flops shift; four-state passes on both netlists | sign-off, f59b61f; `make equiv`, `make scan-sim`, `make four-state`, f59b61f |
+| Sign-off | SIGNOFF PASS | not reached (SIGNOFF FAIL): 27 checks pass, and clocks passes every item that judges the design but fails on a pending row that stood under it; the row is removed, and no whole run has been made since | whole sign-off run, f59b61f |
 
 ### Second revision
 
@@ -87,20 +69,17 @@ No whole sign-off run has judged the second revision yet.
 ## Status
 
 The block is not signed off. The RTL is frozen, and the testbench, the
-protocol models and the layout flow are complete at full size. On the
-routed layout a whole sign-off run passes 24 checks: slack in both modes at
-SS, TT and FF, electrical, IR drop, DRC, LVS, routing, equivalence,
-crossings, the bench at RTL and gate level, coverage, mutants and the rest.
-The four checks that read the sign-off timing audit (clocks, sdc,
-constrained and exceptions) have no verdict, because the audit needs about
-3 h 40 min a mode and the configuration gave it 3 hours; it now gives 6. On
-that layout the project's clock slew script found two clock leaves over the
-typical-corner limit. The flow now cuts the clock gate clusters at the
-macros, and its layout passes every project script, clock slew and port skew
-included, but no whole sign-off run has judged it yet. The second revision
-is built by its ECO from that layout, and the sign-off equivalence, RTL and
-frozen checks pass on it, and so do its bench, coverage and mutant checks
-with the cases of CTRL bit 1, but no whole sign-off run has judged it.
+protocol models and the layout flow are complete at full size. The whole
+sign-off run at f59b61f on the routed layout passes 27 checks in both modes
+at SS, TT and FF: slack, electrical, clocks (slew, port skew and tree),
+the timing audit's sdc, constrained and exceptions, IR drop, DRC, LVS,
+routing, equivalence, crossings, the bench at RTL and gate level, coverage,
+mutants and the rest. Its verdict is SIGNOFF FAIL only because a row of
+`signoff/pending` for the clocks check stood under that passing check; the
+row is removed, but no whole run, which takes about 6 hours, has been made
+since. The second revision is built by its ECO from that layout, and its
+sign-off equivalence, RTL, frozen, bench, coverage, mutant and gate-level
+checks pass, but no whole sign-off run has judged it.
 
 Closed:
 
@@ -123,8 +102,9 @@ Closed:
   compact cluster, the macros' clock pins on the register tree, clean detailed
   route, fill and GDS. The supply grid joins M6 to M9 through M7 straps under
   the M9 straps, which sign-off's DRC passes. Scan shift through every chain
-  and the four-state reset run pass on the layout netlist of de785e2. The
-  routed netlist is proved equal to the RTL in two steps.
+  and the four-state reset run pass on the layout netlist of f59b61f. The
+  routed netlist is proved equal to the RTL in two steps. Clock gate
+  clusters are cut at the macros, so no clock leaf runs round a bank.
 - Hand-off views (`make views`): GDS, abstract LEF, Liberty at SS and FF,
   netlist, SPEF and SDC, described in `doc/integration.rst`.
 - CI (`.ci/run`): bench, coverage and mutant sign-off, the flow through
@@ -140,32 +120,19 @@ Closed:
   in 2,681 s at 3126158, and 12 of 12 in 3,852 s at 6095ded with the
   second revision's bench, coverage and mutants; both times both revisions'
   DEFs equalled those of the build in the checkout byte for byte.
-- `runs/signoff.csv` holds the main figures of the whole run of 7d66c0d,
-  written by `--record` (the same as those of the run of 4abda97).
+- Whole sign-off run in both modes on the routed layout (f59b61f): every
+  check passes on the design, the timing audit included (it ended inside
+  its six hours). `runs/signoff.csv` holds its main figures, written by
+  `--record`.
 
 Open (all in `signoff/pending`):
 
-- clocks, sdc, constrained and exceptions have no verdict on a routed
-  layout. In the whole run of 7d66c0d the timing audit, which traces each of
-  the 5,925 ports twice a mode, ran into its time-out of 180 minutes with
-  the second trace 56% (func) and 62% (shift) done. The configuration now
-  allows 6 hours (patience 6), so a whole run takes about 4.5 hours. On
-  that layout the clocks check would have failed anyway on clock slew (next
-  item). The layout of 6a2191f waits for its whole run. sdc, constrained
-  and exceptions stand in `signoff/pending` under a row of the project's
-  own, since the early run passes them and a row under a passing check would
-  fail it. The early run on the placed layout, which passes in CI, stands in
-  for the constraint checks, and the port skew and clock slew scripts for
-  the clocks check.
-- Clock slew, on the layout of de785e2: two clock leaf nets reach their
-  registers with 64.3 and 62.8 ps at the typical corner (limit 60 ps). Each
-  has registers on both sides of a data bank, and the router takes it round
-  the bank. The flow of 6a2191f cuts such gate clusters at the macros, and
-  keeps setup repair from rebuilding the gates' enable logic, which had
-  stopped the equivalence proof from pairing the copies; its layout reads
-  35.9 ps. The sign-off clocks check on it is next. Its hold at FF is thin:
-  +1.2 ps by the sign-off slack check, against +5.1 ps on the layout of
-  de785e2.
+- SIGNOFF PASS is not reached. The whole run at f59b61f failed only on the
+  pending row lsu:clocks, which had nothing failing under it; the row, and
+  the project's row for sdc, constrained and exceptions, are removed, and a
+  whole run without them is next.
+- Hold at FF is thin: +1.2 ps by the sign-off slack check (a store data
+  register of bank 14), against +5.1 ps on the earlier layout of de785e2.
 - `DATA_BANKS` 8 is built but no bench run covers it (the bench may not
   override the parameter).
 - The system-coherent flag of a fill reaches no port in the first revision,
@@ -176,7 +143,7 @@ Open (all in `signoff/pending`):
   fill, which is redundant in this design (the row it reads cannot have
   changed), so no bench case can catch it.
 - The second revision has no whole sign-off run, since a whole run takes
-  about 4.5 hours and only one runs at a time. Its sign-off equiv (6 of 6),
+  about 6 hours and only one runs at a time. Its sign-off equiv (6 of 6),
   rtl (6 of 6), frozen (7 of 7), design, bench, coverage, mutants and
   gatesim (22 of 22, the 11 bench runs on both netlists, at 683672e)
   checks pass in runs of their own, and so do the project's scripts and its
