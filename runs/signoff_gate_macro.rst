@@ -55,8 +55,8 @@ ports a minute. With patience 6 the audit had six hours and ended after
 
 The sign-off clock slew (35.6 ps) and port skew (+26.8 ps at SS, +23.5 ps
 at FF) agree with the project's scripts on the same layout (35.9 ps, +30.8
-and +25.9 ps), which read every register and macro pin against the mean of
-all registers.
+and +25.9 ps, the port skew script reading 8,498 port registers against the
+mean of all 21,013 registers).
 
 Figures
 -------
@@ -103,8 +103,7 @@ Figures
 
 The worst setup path at every corner is the fill valid input to the
 enable of a copy of the fill data's clock gate, and the worst hold at FF is
-a store data register of bank 14, as in the slack-only run of this layout
-("Whole sign-off run alone, and clock gates cut at macros"). Hold at FF is
+a store data register of bank 14. Hold at FF is
 the thinnest figure of the block, +1.2 ps after the 8 ps uncertainty.
 
 Not run

@@ -31,7 +31,7 @@ extracted parasitics. Hold is the worse of the slow and fast corners.
 | Hold | 8 ps uncertainty, SS and FF | WNS +1.2 ps at FF (sign-off), +4.2 ps by the flow's extraction | sign-off slack check, f59b61f; final stage, 6a2191f |
 | Leader loop | one cycle, cycle-exact | +49.1 ps; +52.4 plain against +62.0 restructured at placement | final stage, 6a2191f; runs record "Leader loop, plain and restructured" |
 | Tag compare to banks | one cycle | +65.2 ps | final stage, 6a2191f |
-| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +26.8 ps at SS, +23.5 ps at FF (sign-off); +30.8 and +25.9 ps over every register and macro pin (port skew script) | sign-off clocks check, f59b61f; `make port-skew`, f59b61f |
+| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +26.8 ps at SS, +23.5 ps at FF (sign-off); +30.8 and +25.9 ps for the 8,498 port registers against the mean of all 21,013 registers (port skew script) | sign-off clocks check, f59b61f; `make port-skew`, f59b61f |
 | Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 35.6 ps, 0 of 21,013 pins over (sign-off); 35.9 ps (clock slew script) | sign-off clocks check, f59b61f; `make clock-slew`, f59b61f |
 | Load-hit latency | at most 8 cycles | 8 (bench_load_hit_latency) | sign-off bench, a9afb71 and later |
 | Line rate | at least 1.0 line a cycle | 1.000 (bench_line_rate) | sign-off bench, a9afb71 and later |
@@ -42,7 +42,7 @@ extracted parasitics. Hold is the worse of the slow and fast corners.
 | Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, f59b61f; sign-off routing check, f59b61f |
 | Static IR drop | at most 3% a rail | 2.21% VDD, 2.12% VSS | sign-off ir check, f59b61f |
 | DRC | no violation | 0 on the 110 windows that the deck drew | sign-off drc check, f59b61f |
-| Equivalence, scan, reset | RTL to layout proved; every chain shifts; no control output unknown after reset | sign-off equiv and rtl pass; 16 chains of 1,313 to 1,314 flops shift; four-state passes on both netlists | sign-off, f59b61f; `make equiv`, `make scan-sim`, `make four-state`, f59b61f |
+| Equivalence, scan, reset | RTL to layout proved; every chain shifts; no control output unknown after reset | sign-off equiv and rtl pass; 16 chains of 1,313 to 1,314 flops shift; four-state passes on both netlists | sign-off, f59b61f; `make scan-sim`, `make four-state`, f59b61f; `make equiv` in the CI trial of 6095ded |
 | Sign-off | SIGNOFF PASS | not reached (SIGNOFF FAIL): 27 checks pass, and clocks passes every item that judges the design but fails on a pending row that stood under it; the row is removed, and no whole run has been made since | whole sign-off run, f59b61f |
 
 ### Second revision
@@ -104,7 +104,7 @@ Closed:
   the M9 straps, which sign-off's DRC passes. Scan shift through every chain
   and the four-state reset run pass on the layout netlist of f59b61f. The
   routed netlist is proved equal to the RTL in two steps. Clock gate
-  clusters are cut at the macros, so no clock leaf runs round a bank.
+  clusters are cut at the macros, and clock slew is 35.6 ps at TT.
 - Hand-off views (`make views`): GDS, abstract LEF, Liberty at SS and FF,
   netlist, SPEF and SDC, described in `doc/integration.rst`.
 - CI (`.ci/run`): bench, coverage and mutant sign-off, the flow through
