@@ -60,3 +60,9 @@ min = 1.0
 [[goal]]
 figure = "bench_load_hit_latency"
 max = 8
+
+# outline fixed at RTL freeze: die 203.472 x 259.470 um, 57% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 52790
+max = 52800
