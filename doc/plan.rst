@@ -378,7 +378,7 @@ Shader outputs            (900.9 - 360 - 27) / 1.05                489
 L2 outputs                (900.9 - 450 - 27) / 1.05                404
 ========================= ======================================== ======
 
-The budgets are in ps of undearated logic and wire, and the leader loop's
+The budgets are in ps of logic and wire without OCV derate, and the leader loop's
 figure is approximate because the flop's delay depends on its load.
 The leader loop is the tightest: a find-first over 32 lanes, selection of
 the leader's 41-bit line address, its fan-out to 32 comparators (1,312
