@@ -214,39 +214,45 @@ clock-slew-bad: $(RESULTS_DIR)/6_final.odb
 	  echo "clock-slew-bad: the weak clock leaf failed as it should"; \
 	fi
 
-# The whole sign-off, then the project's own scripts on the final layout. Each
-# step runs whatever the one before gave, and a failure fails the target at the end.
-SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-bad route-check route-check-bad \
+# The whole sign-off of both revisions, side by side, and the project's own
+# scripts on both final layouts beside them. Each step runs whatever the one
+# before gave, and a failure fails the target at the end.
+SIGNOFF_STEPS := check-floorplan check-floorplan-bad route-check route-check-bad \
   clock-report port-skew port-skew-bad clock-slew clock-slew-bad \
   scan-sim scan-sim-bad four-state four-state-bad equiv
-# With 10 jobs every check but the timing audits ends within the first hour,
-# and the audits of the two modes run side by side; with 3 they waited behind
-# DRC, mutants and gate-level runs. Each audit traces its 5,925 ports twice,
-# which took about 5 h 15 min, so a whole run takes about 6 hours. Run it
-# alone: its own process held 9.7 GB, and with a second run beside it on a
-# 47 GB machine it was killed for lack of memory.
-SIGNOFF_JOBS ?= 10
+ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state
+
+# Every check but the timing audits ends within the first hour, and each
+# audit traces its 5,925 ports twice a mode, about 5 h 15 min. Seven jobs a
+# run keep 14 of the 15 cores busy in that hour and leave one to the scripts.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LOGS := build/signoff_logs
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record
 
-# The second revision runs its own sign-off, then the same scripts on its
-# layout, and its equivalence check
-ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state
-
-signoff: $(RESULTS_DIR)/6_final.gds
-	@failed=""; \
+signoff: $(RESULTS_DIR)/6_final.gds eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: whole runs of both revisions, logs in $(SIGNOFF_LOGS)"
+	@for run in signoff-run eco-signoff-run; do \
+	  ( $(MAKE) --no-print-directory $$run > $(SIGNOFF_LOGS)/$$run.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$run.status ) & \
+	done; \
+	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final GATESIM_STAGE=6_final || failed="$$failed $$step"; \
 	done; \
-	for step in eco-signoff-run eco-equiv; do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	echo "signoff: eco-equiv"; \
+	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
 	for step in $(ECO_SIGNOFF_STEPS); do \
 	  echo "signoff: $$step, second revision"; \
 	  $(MAKE) --no-print-directory $$step RESULTS_DIR=$(ECO_RESULTS) CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final \
 	    GATESIM_STAGE=6_final || failed="$$failed $$step-eco"; \
+	done; \
+	echo "signoff: waiting for the whole runs"; \
+	wait; \
+	for run in signoff-run eco-signoff-run; do \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$run.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
