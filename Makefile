@@ -201,6 +201,15 @@ port-skew-bad: $(RESULTS_DIR)/6_final.odb
 	  echo "port-skew-bad: the late port register failed as it should"; \
 	fi
 
+# One hold path at the fast corner, on the flow's parasitics or on those
+# that PATH_SPEF names, to compare the two extractions
+PATH_ENDPOINT ?= u_data_banks.g_bank[14].u_bank.store_data[12]$$_DFF_P_/D
+PATH_SPEF ?= $(RESULTS_DIR)/6_final.spef
+hold-path: PNR_THREADS = 1
+hold-path: $(RESULTS_DIR)/6_final.odb
+	CLOCK_STAGE=6_final CLOCK_CORNER=fast PATH_SPEF=$(PATH_SPEF) PATH_ENDPOINT='$(PATH_ENDPOINT)' \
+	  $(PNR_RUN) scripts/hold_path.tcl
+
 # Clock slew at every register clock pin at the typical corner, where sign-off
 # allows 60 ps on ASAP7
 clock-slew: $(RESULTS_DIR)/6_final.odb
