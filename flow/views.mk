@@ -42,3 +42,42 @@ $(VIEW_STEM)_%.lib: $(VIEW_INPUTS) flow/views_model.tcl $(MODEL_SDC) $(MODE_SDC)
 $(VIEW_STEM)_%.sdc: $(VIEW_INPUTS) flow/views_sdc.tcl $(MODE_SDC)
 	@mkdir -p $(LOG_DIR)
 	SDC_FILE=constraints/$*.sdc $(PNR_RUN) flow/views_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+# Read-back of the views as the chiplet reads them: each timing model in a
+# session of its own against the abstract and a top that instantiates the
+# block, then the GDS against the netlist and the abstract. The views are read
+# as they stand, so run make views first.
+READBACK_CORNERS := SS FF
+READBACK_GDS = $(PYTHON) scripts/views_gds_check.py $(VIEW_STEM).gds $(VIEW_STEM).v $(VIEW_STEM).lef mahimahi_lsu
+
+.PHONY: views-readback views-readback-bad clock-report-model
+views-readback views-readback-bad clock-report-model: PNR_THREADS = 1
+views-readback:
+	@mkdir -p $(LOG_DIR) $(RESULTS_DIR)/reports
+	for corner in $(READBACK_CORNERS); do \
+	  READBACK_CORNER=$$corner $(PNR_RUN) scripts/views_readback.tcl 2>&1 | tee $(LOG_DIR)/views_readback_$$corner.log || exit 1; \
+	done
+	$(READBACK_GDS) $(RESULTS_DIR)/reports/views_gds.rpt 2>&1 | tee $(LOG_DIR)/views_gds.log
+
+# The same checks on an abstract and a model that each lack a pin, and on a GDS
+# with one cell's layout taken away, must fail
+views-readback-bad:
+	@mkdir -p $(LOG_DIR) $(RESULTS_DIR)/reports
+	@for view in lef lib; do \
+	  if READBACK_CORNER=SS CHECK_EDIT=tests/cases/views_readback_$${view}_bad.tcl $(PNR_RUN) scripts/views_readback.tcl \
+	      2>&1 | tee $(LOG_DIR)/views_readback_$${view}_case.log; then \
+	    echo "views-readback-bad: the broken $$view view passed"; exit 1; \
+	  fi; \
+	  echo "views-readback-bad: the broken $$view view failed as it should"; \
+	done
+	@if $(READBACK_GDS) $(RESULTS_DIR)/reports/views_gds_case.rpt tests/cases/views_gds_bad.py 2>&1 | \
+	    tee $(LOG_DIR)/views_gds_case.log; then \
+	  echo "views-readback-bad: the broken GDS passed"; exit 1; \
+	fi; \
+	echo "views-readback-bad: the broken GDS failed as it should"
+
+# Clock arrival under the constraints of the timing models, one corner a session
+clock-report-model: $(RESULTS_DIR)/6_final.odb
+	for corner in slow fast; do \
+	  CLOCK_STAGE=6_final CLOCK_CORNER=$$corner SDC_FILE=$(MODEL_SDC) $(PNR_RUN) scripts/clock_report.tcl || exit 1; \
+	done

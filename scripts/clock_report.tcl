@@ -3,6 +3,15 @@
 source scripts/read_corner.tcl
 set report_file $results_dir/reports/clock_${stage}_$corner.rpt
 
+# Constraints other than the functional ones, such as those of the timing
+# models, get a report of their own
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+set mode_note ""
+if {$mode ne "func"} {
+  set report_file [file rootname $report_file]_$mode.rpt
+  set mode_note ", constraints $mode"
+}
+
 # Take the stage's extracted wires where it wrote them, else estimates
 set spef $results_dir/$stage.spef
 if {[file exists $spef]} {
@@ -49,7 +58,7 @@ set macro_pins [get_pins -hierarchical *u_macro/*clk]
 
 # Report each corner
 set lines {}
-lappend lines "clock arrival at $stage, corner $corner, clock clk, rising edge, late, $wires"
+lappend lines "clock arrival at $stage, corner $corner, clock clk, rising edge, late, $wires$mode_note"
 set register_arrivals {}
 foreach pin $register_pins {
   lappend register_arrivals [get_property $pin arrival_max_rise]
@@ -61,6 +70,24 @@ foreach pin $macro_pins {
 lappend lines [summary registers $register_arrivals]
 lappend lines [summary macros $macro_arrivals]
 lappend lines [summary {registers and macros} [concat $register_arrivals $macro_arrivals]]
+
+# Add the early arrivals, then both without OCV, as the timing models give
+# the clock tree
+proc arrivals {pins property} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin $property]
+  }
+  return $values
+}
+lappend lines [summary {registers, early} [arrivals $register_pins arrival_min_rise]]
+lappend lines [summary {macros, early} [arrivals $macro_pins arrival_min_rise]]
+unset_timing_derate
+lappend lines "clock arrival without OCV derates, as in the timing models"
+lappend lines [summary registers [arrivals $register_pins arrival_max_rise]]
+lappend lines [summary {registers, early} [arrivals $register_pins arrival_min_rise]]
+lappend lines [summary macros [arrivals $macro_pins arrival_max_rise]]
+lappend lines [summary {macros, early} [arrivals $macro_pins arrival_min_rise]]
 
 set out [open $report_file w]
 foreach line $lines {

@@ -4,7 +4,9 @@ Reads the Liberty views that make views writes and prints, for each, the
 clock-to-output of sh_ret_data[0] (latest and earliest of rise and fall, over
 every arc) and the setup and hold of sh_req_addr[0] (the larger of rise and
 fall), with an ideal clock edge, a 5 fF load and a 20 ps input transition,
-interpolated linearly in the tables.
+interpolated linearly in the tables. Where the model states the clock
+insertion delay at clk (min and max_clock_tree_path), it prints the earliest
+and latest for the rising edge too, else "insertion none".
 
     python3 scripts/model_figures.py build/lsu/views/mahimahi_lsu_SS.lib build/lsu/views/mahimahi_lsu_FF.lib
 """
@@ -47,4 +49,12 @@ for lib in sys.argv[1:]:
             if m: res.setdefault(tt,[]).append(lookup(s,m.group(1),m.group(2),want))
     if not delays or 'setup_rising' not in res or 'hold_rising' not in res:
         sys.exit(f'{lib}: an arc of sh_ret_data[0] or sh_req_addr[0] is missing')
-    print(lib, 'late %.1f early %.1f setup %.1f hold %.1f'%(max(delays),min(delays),max(res['setup_rising']),max(res['hold_rising'])))
+    tree={}
+    for g in re.findall(r'timing\(\)\s*\{(.*?)\n      \}',pinblock(s,'clk'),re.S):
+        kind=re.search(r'timing_type\s*:\s*(min|max)_clock_tree_path',g)
+        rise=re.search(r'cell_rise\((\w+)\)\s*\{(.*?)\}',g,re.S)
+        if kind and rise: tree[kind.group(1)]=lookup(s,rise.group(1),rise.group(2),want)
+    if len(tree)==1:
+        sys.exit(f'{lib}: clk has only a {list(tree)[0]}_clock_tree_path')
+    insertion=' insertion early %.1f late %.1f'%(tree['min'],tree['max']) if tree else ' insertion none'
+    print(lib, 'late %.1f early %.1f setup %.1f hold %.1f'%(max(delays),min(delays),max(res['setup_rising']),max(res['hold_rising']))+insertion)
