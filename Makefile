@@ -228,8 +228,8 @@ clock-slew-bad: $(RESULTS_DIR)/6_final.odb
 # before gave, and a failure fails the target at the end.
 SIGNOFF_STEPS := check-floorplan check-floorplan-bad route-check route-check-bad \
   clock-report port-skew port-skew-bad clock-slew clock-slew-bad \
-  scan-sim scan-sim-bad four-state four-state-bad equiv
-ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state
+  scan-sim scan-sim-bad four-state four-state-bad equiv views views-readback views-readback-bad
+ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state views-readback
 
 # Every check but the timing audits ends within the first hour, and each
 # audit traces its 5,925 ports twice a mode, about 5 h 15 min. Seven jobs a
@@ -250,8 +250,10 @@ signoff: $(RESULTS_DIR)/6_final.gds eco
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final GATESIM_STAGE=6_final || failed="$$failed $$step"; \
 	done; \
-	echo "signoff: eco-equiv"; \
-	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
+	for step in eco-equiv eco-views; do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	for step in $(ECO_SIGNOFF_STEPS); do \
 	  echo "signoff: $$step, second revision"; \
 	  $(MAKE) --no-print-directory $$step RESULTS_DIR=$(ECO_RESULTS) CHECK_STAGE=6_final ROUTE_CHECK_STAGE=6_final \
