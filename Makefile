@@ -138,7 +138,7 @@ eco-views: eco
 	$(MAKE) --no-print-directory views RESULTS_DIR=$(ECO_RESULTS) -o $(ECO_RESULTS)/6_final.gds
 
 eco-signoff-run: eco
-	signoff run signoff/lsu_eco.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/lsu_eco.toml -j $(ECO_SIGNOFF_JOBS) --record
 endif
 
 # Layout picture of the newest stage; PICTURE=doc/layout.png writes the one in the documents
@@ -232,9 +232,14 @@ SIGNOFF_STEPS := check-floorplan check-floorplan-bad route-check route-check-bad
 ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state views-readback
 
 # Every check but the timing audits ends within the first hour, and each
-# audit traces its 5,925 ports twice a mode, about 5 h 15 min. Seven jobs a
-# run keep 14 of the 15 cores busy in that hour and leave one to the scripts.
+# audit traces its 5,925 ports twice a mode, about 5 h 15 min. Both runs at
+# once do not fit in 47 GB: at 7 jobs each the first run's processes held
+# 27.0 GB and the second's 23.0 GB, and the second was killed 13 minutes in.
+# The second run therefore starts once the first has left its parallel part,
+# when 30 GB are free for three minutes, and takes 5 jobs.
 SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 5
+SIGNOFF_FREE_GB ?= 30
 SIGNOFF_LOGS := build/signoff_logs
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record
@@ -242,9 +247,17 @@ signoff-run: $(RESULTS_DIR)/6_final.gds
 signoff: $(RESULTS_DIR)/6_final.gds eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: whole runs of both revisions, logs in $(SIGNOFF_LOGS)"
-	@for run in signoff-run eco-signoff-run; do \
-	  ( $(MAKE) --no-print-directory $$run > $(SIGNOFF_LOGS)/$$run.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$run.status ) & \
-	done; \
+	@( $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff-run.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff-run.status ) & \
+	( sleep 1200; free=0; \
+	  while [ $$free -lt 3 ]; do \
+	    sleep 60; \
+	    if [ $$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -ge $(SIGNOFF_FREE_GB) ]; then \
+	      free=$$((free + 1)); else free=0; fi; \
+	  done; \
+	  echo "signoff: second revision's whole run started at $$(date)"; \
+	  $(MAKE) --no-print-directory eco-signoff-run > $(SIGNOFF_LOGS)/eco-signoff-run.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/eco-signoff-run.status ) & \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
