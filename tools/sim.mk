@@ -11,4 +11,4 @@ SIM_DIR := $(BENCH_BUILD)/sim
 bench-sim-run:
 	mkdir -p $(SIM_DIR)
 	$(SIM) sim --timescale 1ns/1ps --cache $(SIM_DIR) --build-threads $(BENCH_THREADS) --threads 1 \
-	  $(BENCH_RTL) -f tb/files.f --top lsu_tb --seed $(SIM_SEED) $(RUN) +period_ns=$(PERIOD_NS)
+	  $(BENCH_DEFINES) $(BENCH_RTL) -f tb/files.f --top lsu_tb --seed $(SIM_SEED) $(RUN) +period_ns=$(PERIOD_NS)
