@@ -40,6 +40,15 @@ endef
 # Testbench in the simulator where its make include is present
 bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
 
+# Testbench at 8 data banks, the smallest accepted size, on the runs whose
+# timing or bank paths change with the bank count
+BENCH_BANKS8_RUNS := "+test=latency" "+test=workload" "+test=hazards" "+test=protocol" \
+  "+test=corners" "+test=reset_mid" "+test=random +seed=1"
+.PHONY: bench-banks8
+bench-banks8:
+	DATA_BANKS=8 BENCH_BUILD=build/tb_banks8 BENCH_THREADS=$(BENCH_THREADS) \
+	  scripts/run_bench.sh $(if $(wildcard tools/sim.mk),simulator,verilator) $(BENCH_BANKS8_RUNS)
+
 # Synthesis
 $(RESULTS_DIR)/synth.hash: FORCE
 	@$(HASH) $@ "DATA_BANKS=$(DATA_BANKS) $(RTL_TOP) $(RTL_FILES)" $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk

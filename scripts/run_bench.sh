@@ -7,7 +7,7 @@ where=${1:-verilator}
 case $where in
   verilator | simulator | both) shift || true ;;
   *)
-    echo "usage: scripts/run_bench.sh [verilator|simulator|both] [PLUSARGS ...]" >&2
+    echo "usage: [DATA_BANKS=8] scripts/run_bench.sh [verilator|simulator|both] [PLUSARGS ...]" >&2
     exit 2
     ;;
 esac
@@ -19,7 +19,17 @@ else
   mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
 fi
 
-logs=${BENCH_BUILD:-build/tb}/logs
+# Build each bank count in a folder of its own, as tb/bench.mk does
+banks=${DATA_BANKS:-16}
+if [ "$banks" = 16 ]; then
+  build=${BENCH_BUILD:-build/tb}
+else
+  build=${BENCH_BUILD:-build/tb_banks$banks}
+fi
+export DATA_BANKS=$banks BENCH_BUILD=$build
+echo "=== $banks data banks, build in $build"
+
+logs=$build/logs
 mkdir -p "$logs"
 make_bench=(make --no-print-directory -f tb/bench.mk -f tools/sim.mk)
 simulators=()
@@ -69,7 +79,7 @@ for sim in "${simulators[@]}"; do
 done
 
 echo
-echo "=== summary"
+echo "=== summary, $banks data banks"
 printf '%-10s %-28s %-6s %7s  %s\n' simulator run result seconds figures
 printf '%s\n' "${rows[@]}"
 for sim in "${simulators[@]}"; do

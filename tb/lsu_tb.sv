@@ -4,6 +4,21 @@ module lsu_tb;
   import lsu_pkg::*;
   import lsu_ref_model_pkg::*;
 
+  // data bank count
+`ifdef LSU_DATA_BANKS
+  localparam int DATA_BANKS = `LSU_DATA_BANKS;
+`else
+  localparam int DATA_BANKS = 16;
+`endif
+
+  // Timing figures of the bank count. At 8 banks a line holds the banks for
+  // two cycles, so the load-hit beat comes a cycle later and every line or
+  // one-slot instruction right behind another waits a cycle more.
+  localparam int LINE_CYCLES = 16 / DATA_BANKS;
+  localparam int HIT_LATENCY = (DATA_BANKS == 16) ? 8 : 9;
+  localparam int AFTER_LINE = HIT_LATENCY + LINE_CYCLES - 1;
+  localparam int AFTER_PARTIAL = AFTER_LINE + 2;
+
   // clocks and reset
   logic clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -46,7 +61,15 @@ module lsu_tb;
   logic [15:0]   scan_in = '0;
   logic [15:0]   scan_out;
 
+  // The sign-off bench may not override parameters, so the DUT keeps its own
+  // 16 banks unless the build defines LSU_DATA_BANKS.
+`ifdef LSU_DATA_BANKS
+  mahimahi_lsu #(
+    .DATA_BANKS(DATA_BANKS)
+  ) dut (
+`else
   mahimahi_lsu dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_clk      (scan_clk),
@@ -845,10 +868,11 @@ module lsu_tb;
     wait_idle();
   endtask
 
-  // Instructions first to first+count-1 must be accepted at consecutive edges.
+  // Instructions first to first+count-1 must be accepted at the full rate, each
+  // within LINE_CYCLES edges of the one before.
   function automatic void check_stream(string name, int unsigned first, int unsigned count);
     for (int unsigned k = 1; k < count; k++) begin
-      if (accept_cycle[first + k] != accept_cycle[first + k - 1] + 1) begin
+      if (accept_cycle[first + k] > accept_cycle[first + k - 1] + LINE_CYCLES) begin
         fail($sformatf("%s: instruction %0d of %0d accepted %0d edges after the one before",
                        name, k + 1, count, accept_cycle[first + k] - accept_cycle[first + k - 1]));
         return;
@@ -898,7 +922,7 @@ module lsu_tb;
     line_rate = real'(window) / real'(span);
     $display("workload: %0d lines accepted in %0d cycles", window, span);
     $display("FIGURE line_rate %0.3f", line_rate);
-    if (span != window) begin
+    if (span > LINE_CYCLES * (window - 1) + 1) begin
       fail($sformatf("full-line hits took %0d cycles for %0d slots", span, window));
     end
     $display("workload: %0d dirty lines before the closing release", model.dirty_lines());
@@ -908,8 +932,11 @@ module lsu_tb;
   //--------------------------------------------------------------------------
   // load-hit latency, empty pipeline
 
-  // The beats of the last instruction sent must come at n+expected, n+expected+1 and on.
-  task automatic latency_case(string name, instruction_t instr, int expected, ref int worst);
+  // The beats of the last instruction sent must come at n+expected and then one
+  // every LINE_CYCLES, where n is its acceptance, or that of instruction since
+  // if one is given.
+  task automatic latency_case(string name, instruction_t instr, int expected, ref int worst,
+                              input int unsigned since = 0);
     int unsigned     index;
     int unsigned     beats;
     longint unsigned start;
@@ -919,7 +946,7 @@ module lsu_tb;
     wait_idle();
     log_beats = 1'b0;
     index = model.instruction_count;
-    start = accept_cycle[index];
+    start = accept_cycle[(since > 0) ? since : index];
     beats = (instr.op == OP_LOAD && instr.mask != '0) ? model.lines.size() : 1;
     if (beat_cycles.size() != beats) begin
       fail($sformatf("latency %s: %0d beats, expected %0d", name, beat_cycles.size(), beats));
@@ -928,12 +955,12 @@ module lsu_tb;
     foreach (beat_cycles[k]) begin
       int latency;
       latency = int'(beat_cycles[k] - start);
-      if (latency != expected + k) begin
+      if (latency != expected + LINE_CYCLES * k) begin
         fail($sformatf("latency %s: beat %0d at n+%0d, expected n+%0d", name, k, latency,
-                       expected + k));
+                       expected + LINE_CYCLES * k));
       end
     end
-    if (expected == 8 && int'(beat_cycles[0] - start) > worst) begin
+    if (expected == HIT_LATENCY && int'(beat_cycles[0] - start) > worst) begin
       worst = int'(beat_cycles[0] - start);
     end
     $display("latency: %s, %0d beats, first at n+%0d", name, beat_cycles.size(),
@@ -955,34 +982,35 @@ module lsu_tb;
     worst = 0;
 
     wait_idle();
-    latency_case("full line", full_line(OP_LOAD, lines[0], 5'd1, SCOPE_WAVEFRONT), 8, worst);
+    latency_case("full line", full_line(OP_LOAD, lines[0], 5'd1, SCOPE_WAVEFRONT), HIT_LATENCY,
+                 worst);
     instr = full_line(OP_LOAD, lines[1], 5'd9, SCOPE_SYSTEM);
     instr.mask = 32'h0F00_F0F1;
-    latency_case("some lanes, system scope", instr, 8, worst);
+    latency_case("some lanes, system scope", instr, HIT_LATENCY, worst);
 
     // four lines, lanes dealt round the lines
     instr = full_line(OP_LOAD, lines[0], 5'd30, SCOPE_AGENT);
     for (int i = 0; i < LANES; i++) begin
       instr.addr[48*i +: 48] = {lines[i % 4], 5'(rng.range(0, 31)), 2'b00};
     end
-    latency_case("four lines", instr, 8, worst);
+    latency_case("four lines", instr, HIT_LATENCY, worst);
 
     instr = words(OP_LOAD, lines[2], 31, 1, 5'd4, SCOPE_WORKGROUP);
-    latency_case("one lane", instr, 8, worst);
+    latency_case("one lane", instr, HIT_LATENCY, worst);
 
     // right behind a full store, and behind a partial one with its two empty slots
     send(full_line(OP_STORE_W, lines[3], 5'd6, SCOPE_WAVEFRONT));
-    latency_case("behind a full store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT), 8,
-                 worst);
+    latency_case("behind a full store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT),
+                 AFTER_LINE, worst);
     send(words(OP_STORE_W, lines[3], 0, 4, 5'd6, SCOPE_WAVEFRONT));
     latency_case("behind a partial store", full_line(OP_LOAD, lines[3], 5'd6, SCOPE_WAVEFRONT),
-                 10, worst);
+                 AFTER_PARTIAL, worst);
     send(words(OP_STORE_B, lines[2], 7, 2, 5'd6, SCOPE_WAVEFRONT));
     latency_case("behind a partial store to another line",
-                 full_line(OP_LOAD, lines[1], 5'd6, SCOPE_WAVEFRONT), 10, worst);
+                 full_line(OP_LOAD, lines[1], 5'd6, SCOPE_WAVEFRONT), AFTER_PARTIAL, worst);
     send(words(OP_STORE_H, line_at(REGION_A + 35'h7, 40), 3, 2, 5'd6, SCOPE_WAVEFRONT));
     latency_case("behind a partial store that misses",
-                 full_line(OP_LOAD, lines[2], 5'd6, SCOPE_WAVEFRONT), 10, worst);
+                 full_line(OP_LOAD, lines[2], 5'd6, SCOPE_WAVEFRONT), AFTER_PARTIAL, worst);
 
     $display("FIGURE load_hit_latency %0d", worst);
 
@@ -1000,10 +1028,21 @@ module lsu_tb;
     for (int k = 0; k < 40; k++) begin
       send(full_line(OP_STORE_W, lines[k % 4], 5'(k), 2'(k % 2)));
     end
-    latency_case("behind forty store hits with no credit",
-                 full_line(OP_LOAD, lines[0], 5'd3, SCOPE_WAVEFRONT), 8, worst);
+
+    // At 8 banks the stream backs up in the input queue, so the load is timed
+    // from the first store, with one line every LINE_CYCLES ahead of it.
+    if (LINE_CYCLES == 1) begin
+      latency_case("behind forty store hits with no credit",
+                   full_line(OP_LOAD, lines[0], 5'd3, SCOPE_WAVEFRONT), HIT_LATENCY, worst);
+    end else begin
+      latency_case("behind forty store hits with no credit, from the first store",
+                   full_line(OP_LOAD, lines[0], 5'd3, SCOPE_WAVEFRONT),
+                   HIT_LATENCY + 40 * LINE_CYCLES, worst, first);
+    end
     check_stream("latency: store hits with no credit", first, 41);
-    if (ready_low_samples != ready_low) begin
+
+    // At 8 banks ready can be low for one cycle between acceptances.
+    if (ready_low_samples - ready_low > (LINE_CYCLES - 1) * 40) begin
       fail($sformatf("latency: sh_req_ready low for %0d offered cycles of the local store stream",
                      ready_low_samples - ready_low));
     end
@@ -1015,26 +1054,27 @@ module lsu_tb;
     worst = 0;
     for (int w = 0; w < WAVES; w++) begin
       latency_case($sformatf("FENCE of wave %0d", w), sync_op(OP_FENCE, 2'(rng.range(0, 3)), 5'(w)),
-                   8, worst);
+                   HIT_LATENCY, worst);
     end
-    latency_case("RELEASE of workgroup scope", sync_op(OP_RELEASE, SCOPE_WORKGROUP, 5'd17), 8,
+    latency_case("RELEASE of workgroup scope", sync_op(OP_RELEASE, SCOPE_WORKGROUP, 5'd17),
+                 HIT_LATENCY, worst);
+    latency_case("RELEASE of wavefront scope", sync_op(OP_RELEASE, SCOPE_WAVEFRONT, 5'd3),
+                 HIT_LATENCY, worst);
+    latency_case("ACQUIRE of agent scope", sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd17), HIT_LATENCY,
                  worst);
-    latency_case("RELEASE of wavefront scope", sync_op(OP_RELEASE, SCOPE_WAVEFRONT, 5'd3), 8,
-                 worst);
-    latency_case("ACQUIRE of agent scope", sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd17), 8, worst);
-    latency_case("ACQUIRE of wavefront scope", sync_op(OP_ACQUIRE, SCOPE_WAVEFRONT, 5'd8), 8,
-                 worst);
+    latency_case("ACQUIRE of wavefront scope", sync_op(OP_ACQUIRE, SCOPE_WAVEFRONT, 5'd8),
+                 HIT_LATENCY, worst);
 
     // only the FENCE's own wave counts
     send(full_line(OP_STORE_W, lines[0], 5'd16, SCOPE_WAVEFRONT));
     latency_case("FENCE behind a store hit of another wave", sync_op(OP_FENCE, SCOPE_AGENT, 5'd17),
-                 8, worst);
+                 AFTER_LINE, worst);
     send(full_line(OP_STORE_W, line_at(REGION_A + 35'h9, 44), 5'd18, SCOPE_WAVEFRONT));
     latency_case("FENCE behind a store miss of another wave",
-                 sync_op(OP_FENCE, SCOPE_SYSTEM, 5'd17), 8, worst);
+                 sync_op(OP_FENCE, SCOPE_SYSTEM, 5'd17), AFTER_LINE, worst);
     send(words(OP_STORE_B, lines[1], 4, 3, 5'd16, SCOPE_WAVEFRONT));
     latency_case("RELEASE behind a partial store of another wave",
-                 sync_op(OP_RELEASE, SCOPE_WORKGROUP, 5'd17), 10, worst);
+                 sync_op(OP_RELEASE, SCOPE_WORKGROUP, 5'd17), AFTER_PARTIAL, worst);
     $display("latency: FENCE, ACQUIRE and RELEASE beats without contention at n+%0d", worst);
     end_test("latency");
   endtask
@@ -2241,8 +2281,8 @@ module lsu_tb;
 
     // nothing of wave 0 is left outstanding
     worst = 0;
-    latency_case("FENCE after the squashed store", sync_op(OP_FENCE, SCOPE_WAVEFRONT, 5'd0), 8,
-                 worst);
+    latency_case("FENCE after the squashed store", sync_op(OP_FENCE, SCOPE_WAVEFRONT, 5'd0),
+                 HIT_LATENCY, worst);
     end_test("protocol_r5_squashed_store");
   endtask
 
@@ -2258,7 +2298,7 @@ module lsu_tb;
     worst = 0;
     send(lane0(OP_STORE_B, CASE_A, 7'd0, 32'h5A, 5'd1, SCOPE_WAVEFRONT));
     latency_case("load behind a partial store hit",
-                 lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT), 10, worst);
+                 lane0(OP_LOAD, CASE_A, 7'd0, '0, 5'd0, SCOPE_WAVEFRONT), AFTER_PARTIAL, worst);
     check_stream("protocol_gap_partial_hit", model.instruction_count - 1, 2);
     if (lane0_word[model.instruction_count] !== {word_a[31:8], 8'h5A}) begin
       fail($sformatf("protocol_gap_partial_hit: load returned %h, expected %h",
@@ -2473,7 +2513,7 @@ module lsu_tb;
     send(full_line(OP_LOAD, LINE_B, 5'd2, SCOPE_WAVEFRONT));
     wait_idle();
     check_stream("case_store_credit_zero: local hits", first, 66);
-    if (ready_low_samples != ready_low) begin
+    if (ready_low_samples - ready_low > (LINE_CYCLES - 1) * 65) begin
       fail($sformatf("case_store_credit_zero: sh_req_ready low for %0d offered cycles",
                      ready_low_samples - ready_low));
     end
@@ -2660,6 +2700,12 @@ module lsu_tb;
     bubble_rng = new(64'(seed) * 64'd104729 + 64'd5);
     u_l2.reseed(64'(seed) * 64'd7919 + 64'd17);
     $display("%s: seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+    $display("%s: %0d data banks, load hits at n+%0d, a line every %0d cycle%s", test_name,
+             DATA_BANKS, HIT_LATENCY, LINE_CYCLES, (LINE_CYCLES == 1) ? "" : "s");
+    if (DATA_BANKS != 16 && DATA_BANKS != 8) begin
+      fail($sformatf("no timing figures for %0d data banks", DATA_BANKS));
+      stop_failed("unknown bank count");
+    end
 
     // power-up reset
     rst_n = 1'b0;
