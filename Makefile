@@ -240,29 +240,28 @@ SIGNOFF_STEPS := check-floorplan check-floorplan-bad route-check route-check-bad
   scan-sim scan-sim-bad four-state four-state-bad equiv views views-readback views-readback-bad
 ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state views-readback
 
-# Every check but the timing audits ends within the first hour, and each
-# audit traces its 5,925 ports twice a mode, about 5 h 15 min. Both runs at
-# once do not fit in 47 GB: at 7 jobs each the first run's processes held
-# 27.0 GB and the second's 23.0 GB, and the second was killed 13 minutes in.
-# The second run therefore starts once the first has left its parallel part,
-# when 30 GB are free for three minutes, and takes 5 jobs.
+# Each timing audit traces its 5,925 ports twice a mode, about 5 h 15 min,
+# while the other checks end within about 95 minutes at 7 jobs. Both runs at
+# once do not fit in 47 GB: the first run's processes alone held up to
+# 31.5 GB in that part (routing tiles at 4 threads 55 minutes in), the
+# second run's up to 24.8 GB, and the second was killed twice for lack of
+# memory. The second run therefore starts once the first has judged its
+# heavy checks, when its processes hold about 17 GB, and takes 5 jobs.
 SIGNOFF_JOBS ?= 7
 ECO_SIGNOFF_JOBS ?= 5
-SIGNOFF_FREE_GB ?= 30
+SIGNOFF_HEAVY := routing drc ir power mutants gatesim
 SIGNOFF_LOGS := build/signoff_logs
 signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/lsu.toml -j $(SIGNOFF_JOBS) --record
 
 signoff: $(RESULTS_DIR)/6_final.gds eco
-	@mkdir -p $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/*.log
 	@echo "signoff: whole runs of both revisions, logs in $(SIGNOFF_LOGS)"
 	@( $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff-run.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-run.status ) & \
-	( sleep 1200; free=0; \
-	  while [ $$free -lt 3 ]; do \
-	    sleep 60; \
-	    if [ $$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -ge $(SIGNOFF_FREE_GB) ]; then \
-	      free=$$((free + 1)); else free=0; fi; \
+	( for check in $(SIGNOFF_HEAVY); do \
+	    until grep -Eq "^(PASS|FAIL|N/A) +$$check " $(SIGNOFF_LOGS)/signoff-run.log || \
+	        [ -f $(SIGNOFF_LOGS)/signoff-run.status ]; do sleep 60; done; \
 	  done; \
 	  echo "signoff: second revision's whole run started at $$(date)"; \
 	  $(MAKE) --no-print-directory eco-signoff-run > $(SIGNOFF_LOGS)/eco-signoff-run.log 2>&1; \
