@@ -19,7 +19,10 @@ shutil.copy("design.json", out)
 print(f"eco-source: copied rtl, tb, models, doc and design.json to {out}")
 
 # Apply the change
-subprocess.run(["patch", "-s", "-p1", "-d", out, "-i", os.path.abspath(patch)], check=True)
+# Keep no backup copies where a hunk applies at an offset, so that the copy
+# holds only the sources
+subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-d", out, "-i", os.path.abspath(patch)],
+               check=True)
 print(f"eco-source: applied {patch}")
 
 # Name the copied files from the project's root, as the tools run there
