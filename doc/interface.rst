@@ -295,7 +295,9 @@ The two empty slots after a partial store line delay the next line by two
 cycles, whether the partial line hits or misses and whatever line it writes.
 At 16 data banks a load hit accepted at n right behind a partial store line
 accepted at n-1 returns at n+10, as does a FENCE or RELEASE of another wave
-in that place.
+in that place. At 8 data banks every line takes two cycles, so a load hit
+returns at n+9, a load hit right behind a one-slot instruction accepted at
+n-1 returns at n+10, and one right behind a partial store line at n+12.
 
 Cache
 -----

@@ -308,9 +308,16 @@ sh_req_ready. The number of credits at which link-bound stores stream fell
 from the three stated for the gate, which was not enough for four such
 stores back to back, to two at every compare.
 
-At 8 banks the testbench can only be run with its parameter overridden outside
-design.json. With the gate at issue, its random, reset and directed runs then
-passed, and its latency and workload runs failed only on the figures for 16
-banks (it measured a load-hit latency of 10 for its worst case and a line
-rate of 0.50). It has not been run at 8 banks with the stop at tag compare.
+The testbench takes its bank count from the define LSU_DATA_BANKS, which
+only the 8-bank build sets, so the sign-off bench stays at 16 banks without
+a parameter override. At 8 banks it expects the first beat of a load hit at
+n+9 and the beats of one LOAD two cycles apart. A line right behind a
+one-slot instruction returns at n+10, one behind a partial store line at
+n+12, and every instruction of a stream must be accepted within two edges
+of the one before. ``make bench-banks8`` runs seven of the runs (latency,
+workload, hazards, protocol, corners, reset_mid and random seed 1) in the
+simulator at 8 banks with the stop at tag compare, and all pass, with a
+load-hit latency of 9 and a line rate of 0.501 over the workload's 1,200
+slots (commit a548d68). With the 16-bank figures forced on the 8-bank RTL,
+its latency, workload and hazard runs fail.
 No placement or routing of this RTL has been run.
