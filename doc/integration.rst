@@ -35,10 +35,8 @@ mahimahi_lsu_shift.sdc Constraints of the scan shift mode
 ====================== =======================================================
 
 Run ``make eco-views`` for the ECO revision. It builds the revision with
-``make eco`` and writes the same files into ``build/lsu_eco/views``. The ECO
-revision keeps every cell of the base revision in its place and adds 11
-gates in former fill space. Its two new flops are spare flops of the base
-revision, so its scan chain 8 is two flops longer (1,315).
+``make eco`` and writes the same files into ``build/lsu_eco/views``. The
+differences between the revisions are listed under Revisions below.
 
 The three SRAM masters (fakeram7_64x256, fakeram_256x64 and
 fakeregfile_64x64) are empty cells in the GDS, because the platform has no
@@ -50,6 +48,24 @@ plain commands on the final layout, so they need none of the scripts in this
 repository. The port delays refer to the clock pin of the register nearest
 the mean clock arrival (``-reference_pin``), as the block was signed off.
 The README gives the sign-off state of each revision.
+
+``make views-readback`` reads the views back as the chiplet would, for the
+revision in ``RESULTS_DIR``. In one timer session a corner, it loads the
+technology and cell LEF, the abstract, that corner's model and a top netlist
+that instantiates the block once, with an SDC made from the func view. It
+fails unless every port of the netlist view is a pin of both the abstract
+and the model with the same direction, every instance pin is bound, clk is
+a clock pin, every sh_* and l2_* pin has a setup and a hold check, and no
+worst slack through the block is negative. It then opens the GDS with
+KLayout and checks that its one top cell is mahimahi_lsu, that its outline
+is the die, and that every master of the netlist is placed as often as the
+netlist uses it and holds shapes, the three SRAM masters excepted. The
+check does not read the shift SDC, the SPEF or the power netlist, and it
+does not compare the abstract's obstructions or the GDS layers with the
+layout. Both revisions pass it at SS and FF on the views written at commit
+d16c3f7, and ``make views-readback-bad`` shows it failing on an abstract and
+a model that each lack a pin and on a GDS with one empty cell, made from
+the first revision's views.
 
 Placement and pins
 ------------------
@@ -123,25 +139,59 @@ Each model is written in a session that loads only its own corner, because
 with both corners loaded the fast model gets the slow clock-to-output and
 hides hold misses at the chiplet. The models time the extracted parasitics
 of the final stage under the functional constraints without their port
-drivers, since a driver on clk would be counted into every arc (about
-25 ps). The setup and hold checks of the inputs include the block's OCV.
+drivers, since a driver on clk would be counted into every arc (16.1 ps
+at SS and 7.8 ps at FF on this block). The setup and hold checks of the inputs include the block's OCV.
 The clock-to-output arcs and the clock tree paths are written without it,
 so derate them at the chiplet as you derate its own cells.
 
-The table gives one input and one output, read by scripts/model_figures.py
-from the models that make views wrote at commit c32e11e on the layout of the
-flow at commit de785e2. The clock edge at clk
+The table gives one input and one output of each revision, read by
+scripts/model_figures.py from the models that make views and make
+eco-views wrote at commit d16c3f7. The first revision's layout is the one
+that the flow of commit 6a2191f builds, and the second revision's is the
+ECO of that layout by the script of commit 215c491. The clock edge at clk
 is ideal, the output drives 5 fF, and the input has a 20 ps transition. Each
 figure is the worse of rise and fall.
 
-======= ================ ================ ================ ================
-Corner  clk to           clk to           Setup of         Hold of
-        sh_ret_data[0],  sh_ret_data[0],  sh_req_addr[0]   sh_req_addr[0]
-        late (ps)        early (ps)       (ps)             (ps)
-======= ================ ================ ================ ================
-SS      652.9            619.0            -203.7           325.9
-FF      381.7            363.9            -144.1           211.3
-======= ================ ================ ================ ================
+========= ====== ============== ============== ============== ==============
+Revision  Corner clk to         clk to         Setup of       Hold of
+                 sh_ret_data[0] sh_ret_data[0] sh_req_addr[0] sh_req_addr[0]
+                 late (ps)      early (ps)     (ps)           (ps)
+========= ====== ============== ============== ============== ==============
+First     SS     626.3          592.7          -214.2         330.6
+First     FF     367.9          349.9          -148.1         214.9
+Second    SS     626.3          592.7          -214.2         330.6
+Second    FF     367.9          349.9          -148.2         214.9
+========= ====== ============== ============== ============== ==============
+
+Each model also states the clock tree of clk as its earliest and latest
+arrival: 386.5 and 538.3 ps at SS, 235.1 and 325.6 ps at FF, the same in
+both revisions to 0.1 ps. The earliest is at a register and the latest at a
+dirty-mask macro. The func SDC view sets the port drivers from the SS
+library, so replace its set_driving_cell lines in a session at FF.
+
+Clock insertion delay
+---------------------
+
+The port budgets count from the mean clock arrival at the block's 21,013
+registers, so the chiplet must balance clk to that mean, which the models
+do not state. The table gives it from the clk pin, read by ``make
+clock-report-model`` on each final layout with its extracted parasitics,
+one corner a session, under the models' constraints (ideal edge at clk, no
+driver, no OCV). The 33 macro clock pins are listed apart.
+
+========= ====== ================ ==============
+Revision  Corner Mean at          Mean at
+                 registers (ps)   macros (ps)
+========= ====== ================ ==============
+First     SS     430.5            479.3
+First     FF     269.2            300.0
+Second    SS     430.5            479.3
+Second    FF     269.2            300.0
+========= ====== ================ ==============
+
+Under the sign-off constraints, with the clk driver and 5% OCV, ``make
+clock-report`` reads a mean of 468.1 ps late and 396.5 ps early at SS, and
+290.4 ps late and 247.5 ps early at FF.
 
 Clocks and port budgets
 -----------------------
@@ -158,6 +208,17 @@ clock at the block's port registers. The block meets its share with setup
 uncertainty of 27 ps and hold uncertainty of 8 ps, and with 5% OCV. The
 minimum delay is zero on every port.
 
+Because the minimum input delay is zero, every input must hold its data
+past the block's own clock insertion, and hold repair fills that time with
+delay cells behind the input ports. The first revision's final layout holds
+12,246 hold buffers, 8,184 of them in chains that start at an input port
+(scripts/hold_cells.py on the netlist of the flow of 6a2191f), about two for
+each of the 3,651 input bits. They are part of the released cell count and
+area. A chiplet that can guarantee a minimum input delay (data held for
+some time after its clock edge at the block) would let most of them go,
+which takes a new layout of the block and so an agreement with its owner.
+The second revision has the same hold buffers.
+
 ============== ====================== ======================================
 Ports          Chiplet's share        Meaning
 ============== ====================== ======================================
@@ -170,10 +231,38 @@ l2 outputs     450 ps                 The chiplet needs 450 ps after the
 ============== ====================== ======================================
 
 Port budgets count from the mean clock arrival at the block's registers, so
-the chiplet's tree must balance clk to that point, using the insertion delay
-in the Liberty view. In scan shift, scan_in and scan_out get a third of the
+the chiplet's tree must balance clk to that point, using the mean insertion
+delay under Clock insertion delay above. In scan shift, scan_in and scan_out get a third of the
 10 ns period at each end. test_mode is static in each mode, and scan_en is
 held high through a shift.
+
+Revisions
+---------
+
+The second revision differs from the first only in CTRL bit 1
+(SYSTEM_MISS), which resets to 0. With the bit clear it behaves exactly as
+the first revision, so you can fit either one and let software set the bit
+once the memory model allows it. A CTRL write sets both bits from its data,
+so a CONFIG that changes one bit must carry the value that you want in the
+other. The Interface page gives the rule.
+
+============================ =============================================
+Item                         Second revision against the first
+============================ =============================================
+Outline, pins, supply pins   The same, and the abstracts are equal byte
+                             for byte
+Cells                        13 added (11 gates in former fill space and
+                             the 2 spare flops that now hold CTRL bit 1
+                             and its stage), 0 moved, 14 spare cells used
+Nets                         126 routed again
+Scan                         The 2 flops join chain 8, which grows from
+                             1,313 to 1,315 flops
+Timing models                Within 0.1 ps of the first revision's
+GDS, netlist, parasitics     Changed by the cells and nets above
+============================ =============================================
+
+The cell and net counts are the sign-off frozen check's figures for the
+layout that commit 215c491 builds.
 
 Power
 -----
@@ -184,6 +273,12 @@ between the M7 bands.
 
 The block's static IR drop is held to the specification's 3% a rail,
 measured from its own supply pins with the macro powers given in the Plan.
+On the sustained workload at 1.11 GHz and TT the block takes 175.5 mW,
+143.8 mW of it in the macros (sign-off power check of commit f59b61f on the
+first revision's layout). At commit d16c3f7 the sign-off drop analysis
+states 176 mW for both revisions, and the static drop from the M9 supply
+pins is 15.5 mV on VDD and 14.8 mV on VSS at 0.70 V (2.21% and 2.11%) in
+both.
 In a hierarchy the limit is shared between levels, because their drops add,
 so the chiplet's own drop up to these pins comes on top of the block's. Take
 the block's 3% out of the chiplet's total before you size the chiplet grid.

@@ -308,7 +308,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 26,521 tracks over the adjusted capacity
      - 0
      - 20,081
-   * - full_rows_gate_macro, same record and `Whole sign-off run on the layout with clock gates cut at macros <signoff_gate_macro.rst>`_
+   * - full_rows_gate_macro, same record, `Whole sign-off run on the layout with clock gates cut at macros <signoff_gate_macro.rst>`_, `Whole sign-off run on the frozen outline <signoff_frozen_outline.rst>`_ and `Hold at the fast corner, flow and sign-off extraction <hold_ff_extraction.rst>`_
      - 91,767
      - GDS
      - +16.9 extracted
@@ -317,7 +317,7 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - 15,927 tracks over the adjusted capacity
      - 0
      - 18,983
-   * - eco_system_miss (second revision), `Functional ECO: system-scope loads miss without the system-coherent flag <eco_system_miss.rst>`_
+   * - eco_system_miss (second revision), `Functional ECO: system-scope loads miss without the system-coherent flag <eco_system_miss.rst>`_ and `Second revision without the timing audit <signoff_eco_partial.rst>`_
      - 91,767 with the ECO (the patched RTL alone synthesizes to 91,385)
      - GDS, by ECO on full_rows_gate_macro
      - +16.9 extracted
