@@ -35,7 +35,7 @@ define run_stage
 endef
 
 .PHONY: FORCE synth floorplan place cts route final picture check-floorplan \
-  check-floorplan-bad route-check route-check-bad early signoff signoff-run clock-report port-skew port-skew-bad clock-slew clock-slew-bad bench clean
+  check-floorplan-bad check-floorplan-m7-bad route-check route-check-bad early signoff signoff-run clock-report port-skew port-skew-bad clock-slew clock-slew-bad bench clean
 
 # Testbench in the simulator where its make include is present
 bench: $(if $(wildcard tools/sim.mk),bench-sim-run,bench-verilator-run)
@@ -61,7 +61,7 @@ synth: $(NETLIST)
 
 # Floorplan, power grid, pins and scan flops
 $(RESULTS_DIR)/floorplan.hash: FORCE $(NETLIST)
-	@$(HASH) $@ "" $(NETLIST) flow/2_floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+	@$(HASH) $@ "" $(NETLIST) flow/2_floorplan.tcl flow/m7_reserve.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.hash
 	$(call run_stage,2_floorplan)
@@ -173,6 +173,17 @@ check-floorplan-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	  echo "check-floorplan-bad: the broken floorplan failed as it should"; \
 	fi
 
+# With the M7 openings of the bands alone, the M7 reserve must fail
+check-floorplan-m7-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=tests/cases/m7_reserve_bad.tcl $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(RESULTS_DIR)/check_m7_bad.log 2>&1 || true
+	@grep "M7 reserve" $(RESULTS_DIR)/check_m7_bad.log
+	@if grep -q "^FAIL M7 reserve" $(RESULTS_DIR)/check_m7_bad.log; then \
+	  echo "check-floorplan-m7-bad: the bands alone failed the M7 reserve as they should"; \
+	else \
+	  echo "check-floorplan-m7-bad: the bands alone passed the M7 reserve"; exit 1; \
+	fi
+
 # Routed layout: wires, supplies, the router's rules and slack at each corner
 ROUTE_CHECK_STAGE ?= 5_route
 route-check: $(RESULTS_DIR)/$(ROUTE_CHECK_STAGE).odb
@@ -235,7 +246,7 @@ clock-slew-bad: $(RESULTS_DIR)/6_final.odb
 # The whole sign-off of both revisions, side by side, and the project's own
 # scripts on both final layouts beside them. Each step runs whatever the one
 # before gave, and a failure fails the target at the end.
-SIGNOFF_STEPS := check-floorplan check-floorplan-bad route-check route-check-bad \
+SIGNOFF_STEPS := check-floorplan check-floorplan-bad check-floorplan-m7-bad route-check route-check-bad \
   clock-report port-skew port-skew-bad clock-slew clock-slew-bad \
   scan-sim scan-sim-bad four-state four-state-bad equiv views views-readback views-readback-bad
 ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state views-readback

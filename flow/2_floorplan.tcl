@@ -178,6 +178,15 @@ for {set band 0} {$band < $m7_band_count} {incr band} {
 puts [format "M7 bands: %d of %.3f um every %.3f um, %d tracks each" \
   $m7_band_count $band_width $band_period $band_tracks]
 
+# Keep the block's own M7 out of the core margins at the west and east die
+# edges too, so that the abstract can leave them open to the chiplet
+odb::dbObstruction_create [block] $m7 0 0 [to_dbu $core_lx] [to_dbu $die_height]
+odb::dbObstruction_create [block] $m7 [to_dbu $core_ux] 0 [to_dbu $die_width] [to_dbu $die_height]
+source flow/m7_reserve.tcl
+lassign [m7_track_count [m7_openings]] m7_open m7_tracks
+puts [format "M7 open to the chiplet: %d of the die's %d tracks (%.2f%%)" \
+  $m7_open $m7_tracks [expr {100.0 * $m7_open / $m7_tracks}]]
+
 source flow/pdn.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl

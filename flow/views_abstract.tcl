@@ -12,33 +12,36 @@ write_verilog $views_dir/$top_module.v
 write_verilog -include_pwr_gnd $views_dir/${top_module}_pg.v
 puts "views: wrote $views_dir/$top_module.v and ${top_module}_pg.v"
 
-# The abstract writer turns the routing blockages of the M7 bands into
-# obstructions, which would close the bands to the chiplet. The loaded layout
-# is edited instead, and never saved, so that M7 is blocked only between the
-# bands and M1 to M6 over the whole die.
+# The abstract writer turns the M7 routing blockages, which keep the block's
+# own M7 out of the bands and the west and east core margins, into
+# obstructions, which would close them to the chiplet. The loaded layout is
+# edited instead, and never saved, so that M7 is blocked only where the block
+# has M7 of its own, and M1 to M6 over the whole die.
+source flow/m7_reserve.tcl
 set tech [[ord::get_db] getTech]
 set die [[block] getDieArea]
 set m7 [$tech findLayer M7]
 
-# Take the M7 bands out of the obstructions
-set bands {}
+# Take the M7 openings out of the obstructions
+set openings [m7_openings]
 foreach obstruction [[block] getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend bands [list [$box xMin] [$box xMax]]
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
     odb::dbObstruction_destroy $obstruction
   }
 }
-set bands [lsort -integer -index 0 $bands]
-puts "views: [llength $bands] M7 bands left open"
+lassign [m7_track_count $openings] m7_open m7_tracks
+puts [format "views: %d M7 openings left open, %d of the die's %d M7 tracks" \
+  [llength $openings] $m7_open $m7_tracks]
 
-# Block M7 between the bands
+# Block M7 between the openings
 set x [$die xMin]
-foreach band $bands {
-  odb::dbObstruction_create [block] $m7 $x [$die yMin] [lindex $band 0] [$die yMax]
-  set x [lindex $band 1]
+foreach opening [concat $openings [list [list [$die xMax] [$die xMax]]]] {
+  lassign $opening low high
+  if {$low > $x} {
+    odb::dbObstruction_create [block] $m7 $x [$die yMin] $low [$die yMax]
+  }
+  set x [expr {max($x, $high)}]
 }
-odb::dbObstruction_create [block] $m7 $x [$die yMin] [$die xMax] [$die yMax]
 
 # Block M1 to M6 over the die
 foreach layer {M1 M2 M3 M4 M5 M6} {

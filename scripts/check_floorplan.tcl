@@ -452,40 +452,35 @@ foreach net [[block] getNets] {
 result [expr {$top_signal in {M1 M2 M3 M4 M5 M6 M7} && [llength $routed_on_top] == 0}] "signal layers" \
   "signal routing $signal_layers, [llength $routed_on_top] nets above $top_signal"
 
-# M7 bands: a third of the tracks, evenly spaced, free of the grid
-set m7 [[[ord::get_db] getTech] findLayer M7]
-set m7_pitch [to_um [$m7 getPitch]]
+# M7 openings: the bands in the core, evenly spaced, and the core margins;
+# no supply shape on M7 inside any of them
+source flow/m7_reserve.tcl
+set openings [m7_openings]
 set bands {}
-foreach obstruction [[block] getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend bands [list [to_um [$box xMin]] [to_um [$box xMax]] [to_um [$box yMin]] [to_um [$box yMax]]]
+set margins {}
+foreach opening $openings {
+  lassign [lmap x $opening {to_um $x}] x1 x2
+  if {$x1 >= $core_lx && $x2 <= $core_ux} {
+    lappend bands [list $x1 $x2]
+  } else {
+    lappend margins [list $x1 $x2]
   }
 }
-set bands [lsort -real -index 0 $bands]
 set ok [expr {[llength $bands] == $m7_band_count}]
-set covered 0.0
 set periods {}
 set previous {}
 foreach band $bands {
-  lassign $band x1 x2 y1 y2
-  set covered [expr {$covered + $x2 - $x1}]
-  if {$y1 > $core_ly || $y2 < $core_uy} {
-    set ok 0
-  }
+  lassign $band x1 x2
   if {$previous ne ""} {
     lappend periods [expr {$x1 - $previous}]
   }
   set previous $x1
 }
-set share [expr {$covered / $core_width}]
-if {$share < 1.0 / 3 - $m7_pitch / $core_width * $m7_band_count / 2} {
-  set ok 0
-}
+set m7_pitch [to_um [[[[ord::get_db] getTech] findLayer M7] getPitch]]
 if {[llength $periods] > 0 && [tcl::mathfunc::max {*}$periods] - [tcl::mathfunc::min {*}$periods] > 2 * $m7_pitch} {
   set ok 0
 }
-set grid_in_bands 0
+set grid_in_openings 0
 foreach net_name {VDD VSS} {
   foreach swire [[[block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -501,21 +496,30 @@ foreach net_name {VDD VSS} {
       if {"M7" ni $layer_names} {
         continue
       }
-      foreach band $bands {
-        lassign $band x1 x2
-        if {[to_um [$box xMin]] < $x2 && [to_um [$box xMax]] > $x1} {
-          incr grid_in_bands
+      foreach opening $openings {
+        lassign $opening x1 x2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1} {
+          incr grid_in_openings
           break
         }
       }
     }
   }
 }
-if {$grid_in_bands > 0} {
+if {$grid_in_openings > 0} {
   set ok 0
 }
-result $ok "M7 bands" [format "%d bands over %.1f%% of the core width, periods %s um, %d grid shapes on M7 inside them" \
-  [llength $bands] [expr {100 * $share}] [lsort -unique [lmap period $periods {format %.2f $period}]] $grid_in_bands]
+result $ok "M7 bands" [format "%d bands, periods %s um, %d margins %s um, %d grid shapes on M7 inside them" \
+  [llength $bands] [lsort -unique [lmap period $periods {format %.2f $period}]] \
+  [llength $margins] [lmap margin $margins {format %.3f-%.3f {*}$margin}] $grid_in_openings]
+
+# M7 reserve: at least a third of the die's M7 tracks open in the abstract,
+# counted as the abstract writer opens them, with no tolerance
+lassign [m7_track_count $openings] m7_open m7_tracks
+result [expr {$m7_tracks > 0 && 3 * $m7_open >= $m7_tracks}] "M7 reserve" \
+  [format "%d of the die's %d M7 tracks open to the chiplet (%.2f%%, at least %d)" \
+  $m7_open $m7_tracks [expr {$m7_tracks > 0 ? 100.0 * $m7_open / $m7_tracks : 0}] \
+  [expr {($m7_tracks + 2) / 3}]]
 
 # Scan: every flop a scan flop on one of the chains
 proc through_buffers {net} {
