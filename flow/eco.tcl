@@ -296,9 +296,11 @@ $miss_flop rename {u_issue.cmp_ctrl_miss$_DFF_P_}
 $system_flop rename {u_config.system_miss$_DFFE_PP_}
 
 # A system-scope load under SYSTEM_MISS. The scope flops lie far from the
-# spares and have weak outputs, so a new gate beside them drives the way there.
+# spares and have weak outputs, so a new gate beside them drives the way
+# there. At x2 it took 76 ps into that wire at the slow corner, with a slew of
+# 114 ps into the spare, on a path to a data bank's enable; x4 drives it.
 set scope_flop [dict get $registers {u_issue.cmp_scope[1]}]
-set scope_n [new_gate OR2x2_ASAP7_75t_L scope_n $scope_flop \
+set scope_n [new_gate OR2x4_ASAP7_75t_L scope_n $scope_flop \
   [list A [register_output {u_issue.cmp_scope[0]}] B [register_output {u_issue.cmp_scope[1]}]]]
 set system_load_n [spare_gate OR2x2_ASAP7_75t_L system_load_n [list A $scope_n B $system_n]]
 
