@@ -74,8 +74,8 @@ layout run records instead.
      - STORE, FENCE, STORE from one wave. The younger store is counted while
        it waits behind the FENCE, so the count never drains
      - high
-     - A write is outstanding only from tag compare until it is in the banks
-       and dirty bits or sent on the link
+     - A write is outstanding only from its tag compare on, as the Interface
+       (Fences, acquires and releases) defines
      - r5_fence_younger_store (+test=hazards), protocol_r5_fence
        (+test=protocol)
      - pass

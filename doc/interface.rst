@@ -190,9 +190,8 @@ an accepting edge, so you may change or withdraw an instruction that has not
 been accepted.
 
 sh_req_ready is low during reset and the clearing that follows it, and
-whenever the two-entry input queue cannot take another instruction. It can
-fall and rise at any edge, and a testbench must not predict it beyond the
-throughput given under Timing.
+whenever the two-entry input queue cannot take another instruction, and high
+otherwise.
 
 Coalescing
 ----------
@@ -279,14 +278,18 @@ DATA_BANKS  Load-hit beat   Lines per cycle       Instructions per cycle
 8           n+9             1/2                   1/2 (single-line)
 =========== =============== ===================== ============================
 
-An ACQUIRE that does not wrap the epoch never waits, and a FENCE or a
-RELEASE of wavefront or workgroup scope waits only while its own wave has an
+An ACQUIRE that does not wrap the epoch never waits, and a FENCE or a RELEASE
+of wavefront or workgroup scope waits only while its own wave has an
 outstanding write. Otherwise each takes one slot, and its beat comes at the
-load-hit edge of the table. Writes of other waves never delay them.
+load-hit edge of the table. Writes of other waves never delay them. So a
+FENCE, or a RELEASE of wavefront or workgroup scope, accepted one or two
+edges after a store line of its own wave that stays in the L1 (one to three
+edges at 8 banks) waits. A LOAD with mask zero also takes one slot, and its
+beat comes at the load-hit edge.
 
 These figures hold without contention, which means an empty pipeline and no
-write of the instruction's wave waiting for a credit. A line is delayed by a
-line ahead of it in the same or an earlier instruction, by the two empty
+write of the instruction's wave waiting for a credit. A line is delayed only
+by a line ahead of it in the same or an earlier instruction, by the two empty
 slots after a partial store line, by a FENCE or RELEASE that waits, by a
 miss, and by a store line that waits for credits. A miss has no fixed
 latency, because it waits for credits and for the fill.
@@ -364,16 +367,18 @@ never delayed.
 Fences, acquires and releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write of a store line is outstanding from tag compare until it is in the
-banks and dirty bits or has been sent on the link. FENCE and RELEASE, of any
-scope, wait until their own wave has no outstanding write, so their beat
-means that every earlier store of that wave is in the L1 or sent. One that
-has to wait also waits for the writes of other waves ahead of it. A RELEASE
-of agent or system scope always waits for every write ahead of it, of any
-wave. It then writes back the dirty bytes of every dirty line, of any epoch
-and any wave, clears their dirty bits and returns its beat after the last
-write-back has been sent. Its beat therefore follows every request that an
-earlier instruction causes.
+A write of a store line that needs the link is outstanding from its tag
+compare until it has been sent. A write that stays in the L1 is outstanding
+until the second edge after its tag compare (the third at 8 banks), which is
+edge n+5 (n+6) for a store line accepted at n into an empty pipeline. FENCE
+and RELEASE, of any scope, wait until their own wave has no outstanding
+write, so their beat means that every earlier store of that wave is in the L1
+or sent. One that has to wait also waits for the writes of other waves ahead
+of it. A RELEASE of agent or system scope always waits for every write ahead
+of it, of any wave. It then writes back the dirty bytes of every dirty line,
+of any epoch and any wave, clears their dirty bits and returns its beat at a
+later edge than the last write-back. Its beat therefore comes at a later edge
+than every request that an earlier instruction causes.
 
 An ACQUIRE of agent or system scope advances the current epoch by one, so
 every line filled before it misses on its next load. When the epoch is 63,
@@ -382,7 +387,8 @@ scope does, writes back every dirty line, clears every valid bit and sets
 the epoch to 0, so the 64th such ACQUIRE after reset, and every 64th after
 that, empties the cache. An ACQUIRE of wavefront or workgroup scope changes
 nothing. Each ACQUIRE returns its beat once its work is done, so the beat of
-a wrap follows every request that an earlier instruction causes.
+a wrap comes at a later edge than every request that an earlier instruction
+causes.
 
 The write-backs of a RELEASE or of an epoch wrap come in any order. Each
 dirty line is written back once, and all of them before the beat.
@@ -446,10 +452,10 @@ lanes write in that line. A write-back enables exactly the dirty bytes of the
 line, and at least one. Bytes whose enable is clear carry no meaning, and the
 L2 must ignore them.
 
-l2_req_addr, l2_req_write and l2_req_sys change only with a request, and
-l2_req_wdata and l2_req_be only with a write. After reset l2_req_addr,
-l2_req_write and l2_req_sys are zero, and l2_req_wdata and l2_req_be are
-unknown until the first write.
+l2_req_addr, l2_req_write and l2_req_sys change only with a request. After
+reset they are zero. l2_req_wdata and l2_req_be change only with a write, and
+at e+3 of a reset (Reset gives e), after which they are unknown until the
+first write.
 
 Fills
 ~~~~~

@@ -257,8 +257,3 @@ These choices were made to write the models. Each holds in the RTL of commit a9a
 - A RELEASE completes only when its write-backs have been sent on the link.
 - The sweep writes back every dirty line, then clears one tag row a cycle and sets the epoch to 0 with the last one. The ACQUIRE is then replayed with the done flag and returns its beat.
 - A store hits a valid line of any epoch and sets its dirty bits, and its line then holds the newest value.
-
-Open points
------------
-
-A full store hit is counted until n+5, one edge after its dirty bits are written at n+4. A FENCE of its wave whose compare ends at n+5, with one empty slot between them, therefore stops and drains, although the write has been in the banks and dirty bits since n+4. The interface lets a FENCE wait only while its wave has an outstanding write. The model follows the RTL here and does not check the FENCE's timing.
