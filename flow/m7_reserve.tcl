@@ -17,7 +17,8 @@ proc m7_openings {} {
   return [lsort -integer -index 0 $openings]
 }
 
-# The M7 tracks whose centre lies on the die, and those of them that a wire
+# The M7 track positions whose centre lies on the die, the grid's pattern
+# carried to the die's east edge, and those of them that a wire
 # of M7's minimum width can take inside an opening, at M7's minimum spacing
 # from the closed M7 beside it (none at a die edge): {open total}
 proc m7_track_count {openings} {
@@ -28,9 +29,8 @@ proc m7_track_count {openings} {
   lassign [[[block] findTrackGrid $m7] getGridPatternX 0] origin count step
   set open 0
   set total 0
-  for {set track 0} {$track < $count} {incr track} {
-    set x [expr {$origin + $track * $step}]
-    if {$x < [$die xMin] || $x > [$die xMax]} {
+  for {set x $origin} {$x <= [$die xMax]} {incr x $step} {
+    if {$x < [$die xMin]} {
       continue
     }
     incr total

@@ -59,11 +59,12 @@ views-readback:
 	done
 	$(READBACK_GDS) $(RESULTS_DIR)/reports/views_gds.rpt 2>&1 | tee $(LOG_DIR)/views_gds.log
 
-# The same checks on an abstract and a model that each lack a pin, and on a GDS
+# The same checks on an abstract and a model that each lack a pin, on an
+# abstract with M7 closed over the core margins, and on a GDS
 # with one cell's layout taken away, must fail
 views-readback-bad:
 	@mkdir -p $(LOG_DIR) $(RESULTS_DIR)/reports
-	@for view in lef lib; do \
+	@for view in lef lib m7; do \
 	  if READBACK_CORNER=SS CHECK_EDIT=tests/cases/views_readback_$${view}_bad.tcl $(PNR_RUN) scripts/views_readback.tcl \
 	      2>&1 | tee $(LOG_DIR)/views_readback_$${view}_case.log; then \
 	    echo "views-readback-bad: the broken $$view view passed"; exit 1; \

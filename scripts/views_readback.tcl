@@ -128,6 +128,56 @@ foreach mterm [$master getMTerms] {
 }
 note "abstract: [dict size $lef_pins] signal pins"
 
+# M7 left open to the chiplet: at least a third of the M7 tracks across the
+# abstract's width, with no tolerance. A track is open where a wire of M7's
+# minimum width fits between the abstract's M7 obstructions, at M7's minimum
+# spacing from them. The tracks are the platform's M7 tracks, counted from the
+# block's west edge as in the layout.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set track_origin ""
+set tracks [open $platform_dir/openRoad/make_tracks.tcl]
+while {[gets $tracks line] >= 0} {
+  regexp {^\s*make_tracks\s+M7\s.*-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)} $line -> track_origin track_pitch
+}
+close $tracks
+if {$track_origin eq ""} {
+  fail "M7 reserve: no M7 tracks in the platform's track file"
+} else {
+  set dbu_per_um [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set origin [expr {round($track_origin * $dbu_per_um)}]
+  set pitch [expr {round($track_pitch * $dbu_per_um)}]
+  set width [$master getWidth]
+  set closed {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+      lappend closed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set half [expr {[$m7 getWidth] / 2}]
+  set spacing [$m7 getSpacing]
+  set open 0
+  set total 0
+  for {set x $origin} {$x <= $width} {incr x $pitch} {
+    incr total
+    set free [expr {$x - $half >= 0 && $x + $half <= $width}]
+    foreach span $closed {
+      lassign $span low high
+      if {$x + $half + $spacing > $low && $x - $half - $spacing < $high} {
+        set free 0
+        break
+      }
+    }
+    incr open $free
+  }
+  set line [format "M7 reserve: %d of the abstract's %d M7 tracks open (%.2f%%, at least %d), %d M7 obstructions" \
+    $open $total [expr {$total > 0 ? 100.0 * $open / $total : 0}] [expr {($total + 2) / 3}] [llength $closed]]
+  if {$total > 0 && 3 * $open >= $total} {
+    note $line
+  } else {
+    fail $line
+  }
+}
+
 # Compare the model's pins with them
 set lib_cells [get_lib_cells -quiet */$top_module]
 if {[llength $lib_cells] != 1} {
