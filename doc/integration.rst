@@ -102,7 +102,8 @@ Layers           Content of the abstract
 ================ ============================================================
 M1 to M6         One obstruction over the whole die. The signal pins on M4,
                  M5 and M6 lie at the die edge inside it.
-M7               Obstructions between the free bands, which stay open
+M7               Obstructions between the free bands and core margins,
+                 which stay open
 M8               VDD and VSS pins on the 47 and 48 straps of the nets (one
                  every 5.4 um for each), with obstructions over them
 M9               VDD and VSS pins on the 8 straps of each net, with one
@@ -111,26 +112,35 @@ Implants         One obstruction over the die for each of LVTN, LVTP, SLVTN
                  and SLVTP
 ================ ============================================================
 
-M7 bands
---------
+Free M7
+-------
 
-A third of the M7 tracks is free for the chiplet's north-south routes, in 8
-vertical bands of 130 tracks (8.320 um) running the full height of the
-block. The bands are centred in periods of 24.894 um across the core.
+A third of the M7 tracks over the block is free for the chiplet's
+north-south routes: 1,098 of the 3,180 M7 tracks across the die (34.5%),
+counting only those where a minimum-width wire lies inside the free M7 at
+minimum spacing from the obstructions. The free M7 runs the full height of
+the block, in the two core margins at the die edges and in 8 vertical bands
+of 130 tracks (8.320 um), centred in periods of 24.894 um across the core.
 Measured from the west edge of the die, they lie at:
 
-====== ================== ====== ==================
-Band   x (um)             Band   x (um)
-====== ================== ====== ==================
-0      10.447 to 18.767   4      110.023 to 118.343
-1      35.341 to 43.661   5      134.917 to 143.237
-2      60.235 to 68.555   6      159.811 to 168.131
-3      85.129 to 93.449   7      184.705 to 193.025
-====== ================== ====== ==================
+============ ==================
+Free M7      x (um)
+============ ==================
+West margin  0.000 to 2.160
+Band 0       10.447 to 18.767
+Band 1       35.341 to 43.661
+Band 2       60.235 to 68.555
+Band 3       85.129 to 93.449
+Band 4       110.023 to 118.343
+Band 5       134.917 to 143.237
+Band 6       159.811 to 168.131
+Band 7       184.705 to 193.025
+East margin  201.312 to 203.472
+============ ==================
 
-You may route straight through the bands on M7, and must not use M7 anywhere
-else over the block. The block has no wires and no power vias on M7 inside
-the bands.
+You may route straight through the bands and margins on M7, and must not use
+M7 anywhere else over the block. The block has no wires and no power vias on
+M7 inside them.
 
 Timing models
 -------------

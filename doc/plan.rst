@@ -246,13 +246,20 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals route on M1 to M7, and M8 and M9 carry only power. A third of the M7
-tracks is kept free for the chiplet's north-south routes, in 8 vertical bands
-spaced evenly across the width. On the frozen core the band period is
-199.152 / 8 = 24.894 um, and each band is round(24.894 / 3 / 0.064) = 130
-tracks (8.320 um) wide and centred in its period. That keeps 1,040 of the
-3,111 M7 tracks (33.4%) free.
-The bands run the full height, are blocked for the block's own routing, and
-are left open in the abstract.
+tracks over the block is kept free for the chiplet's north-south routes. The
+chiplet routes over the whole footprint, so the share counts against the
+die: 203.472 um at the M7 pitch of 64 nm (first track at 16 nm) holds 3,180
+track centres, and a third is 1,060. The free M7 is 8 vertical bands spaced
+evenly across the core and the two core margins at the west and east die
+edges. On the frozen core the band period is 199.152 / 8 = 24.894 um, and
+each band is round(24.894 / 3 / 0.064) = 130 tracks (8.320 um) wide and
+centred in its period. Each margin is 2.160 um wide. Counting only the tracks
+where a wire of M7's minimum width (32 nm) lies inside the free M7, 32 nm
+clear of the block's M7 beside it, the bands hold 1,032 tracks and the
+margins 66, so 1,098 of the 3,180 (34.5%) are free. The bands and margins run
+the full height, are blocked for the block's own routing, and are left open
+in the abstract; the floorplan check counts the open tracks the same way and
+fails below a third.
 
 Power grid
 ----------
