@@ -62,10 +62,12 @@ is the die, and that every master of the netlist is placed as often as the
 netlist uses it and holds shapes, the three SRAM masters excepted. The
 check does not read the shift SDC, the SPEF or the power netlist, and it
 does not compare the abstract's obstructions or the GDS layers with the
-layout. Both revisions pass it at SS and FF on the views written at commit
-d16c3f7, and ``make views-readback-bad`` shows it failing on an abstract and
-a model that each lack a pin and on a GDS with one empty cell, made from
-the first revision's views.
+layout, except that it counts the M7 tracks that the abstract leaves open
+and fails below a third of them. Both revisions pass it at SS and FF on the
+views written at commit 726a8d4 (1,098 of the 3,180 M7 tracks open), and
+``make views-readback-bad`` shows it failing on an abstract and a model
+that each lack a pin, on an abstract with M7 closed over the core margins
+and on a GDS with one empty cell, made from the first revision's views.
 
 Placement and pins
 ------------------
@@ -156,9 +158,9 @@ so derate them at the chiplet as you derate its own cells.
 
 The table gives one input and one output of each revision, read by
 scripts/model_figures.py from the models that make views and make
-eco-views wrote at commit d16c3f7. The first revision's layout is the one
-that the flow of commit 6a2191f builds, and the second revision's is the
-ECO of that layout by the script of commit 215c491. The clock edge at clk
+eco-views wrote at commit 726a8d4. The first revision's layout is the one
+that the flow of commit 076f177 builds, and the second revision's is the
+ECO of that layout by the script of commit 8977d9b. The clock edge at clk
 is ideal, the output drives 5 fF, and the input has a 20 ps transition. Each
 figure is the worse of rise and fall.
 
@@ -167,15 +169,15 @@ Revision  Corner clk to         clk to         Setup of       Hold of
                  sh_ret_data[0] sh_ret_data[0] sh_req_addr[0] sh_req_addr[0]
                  late (ps)      early (ps)     (ps)           (ps)
 ========= ====== ============== ============== ============== ==============
-First     SS     626.3          592.7          -214.2         330.6
-First     FF     367.9          349.9          -148.1         214.9
-Second    SS     626.3          592.7          -214.2         330.6
-Second    FF     367.9          349.9          -148.2         214.9
+First     SS     648.6          613.6          -190.7         308.6
+First     FF     367.9          351.4          -132.8         198.1
+Second    SS     648.7          613.7          -190.8         308.7
+Second    FF     367.9          351.4          -132.8         198.2
 ========= ====== ============== ============== ============== ==============
 
 Each model also states the clock tree of clk as its earliest and latest
-arrival: 386.5 and 538.3 ps at SS, 235.1 and 325.6 ps at FF, the same in
-both revisions to 0.1 ps. The earliest is at a register and the latest at a
+arrival: 364.9 and 489.6 ps at SS, 227.3 and 292.3 ps at FF, the same in
+both revisions. The earliest is at a register and the latest at a
 dirty-mask macro. The func SDC view sets the port drivers from the SS
 library, so replace its set_driving_cell lines in a session at FF.
 
@@ -193,15 +195,15 @@ driver, no OCV). The 33 macro clock pins are listed apart.
 Revision  Corner Mean at          Mean at
                  registers (ps)   macros (ps)
 ========= ====== ================ ==============
-First     SS     430.5            479.3
-First     FF     269.2            300.0
-Second    SS     430.5            479.3
-Second    FF     269.2            300.0
+First     SS     414.0            445.8
+First     FF     257.9            274.7
+Second    SS     414.1            445.8
+Second    FF     257.9            274.7
 ========= ====== ================ ==============
 
 Under the sign-off constraints, with the clk driver and 5% OCV, ``make
-clock-report`` reads a mean of 468.1 ps late and 396.5 ps early at SS, and
-290.4 ps late and 247.5 ps early at FF.
+clock-report`` reads a mean of 452.3 ps late and 383.5 ps early at SS, and
+279.2 ps late and 238.2 ps early at FF, on the first revision's layout.
 
 Clocks and port budgets
 -----------------------
@@ -221,9 +223,10 @@ minimum delay is zero on every port.
 Because the minimum input delay is zero, every input must hold its data
 past the block's own clock insertion, and hold repair fills that time with
 delay cells behind the input ports. The first revision's final layout holds
-12,246 hold buffers, 8,184 of them in chains that start at an input port
-(scripts/hold_cells.py on the netlist of the flow of 6a2191f), about two for
-each of the 3,651 input bits. They are part of the released cell count and
+19,830 hold buffers, 8,880 of them in chains that start at an input port
+(scripts/hold_cells.py on the netlist of the flow of 076f177), about two for
+each of the 3,651 input bits. Most of the rest pad register-to-register
+paths that met hold narrowly after routing. They are part of the released cell count and
 area. A chiplet that can guarantee a minimum input delay (data held for
 some time after its clock edge at the block) would let most of them go,
 which takes a new layout of the block and so an agreement with its owner.
@@ -261,18 +264,21 @@ Item                         Second revision against the first
 ============================ =============================================
 Outline, pins, supply pins   The same, and the abstracts are equal byte
                              for byte
-Cells                        13 added (11 gates in former fill space and
+Cells                        11 added (9 gates in former fill space and
                              the 2 spare flops that now hold CTRL bit 1
-                             and its stage), 0 moved, 14 spare cells used
-Nets                         126 routed again
+                             and its stage, under their new names), 2
+                             removed (those flops' spare names), 0
+                             moved, 14 spare cells used
+Nets                         188 routed again
 Scan                         The 2 flops join chain 8, which grows from
                              1,313 to 1,315 flops
 Timing models                Within 0.1 ps of the first revision's
 GDS, netlist, parasitics     Changed by the cells and nets above
 ============================ =============================================
 
-The cell and net counts are the sign-off frozen check's figures for the
-layout that commit 215c491 builds.
+The cell and net counts are the sign-off frozen check's figures (run at
+commit 452b3f9) for the layout that the ECO script of commit 8977d9b builds
+on the first revision's layout of commit 076f177.
 
 Power
 -----
@@ -283,12 +289,12 @@ between the M7 bands.
 
 The block's static IR drop is held to the specification's 3% a rail,
 measured from its own supply pins with the macro powers given in the Plan.
-On the sustained workload at 1.11 GHz and TT the block takes 175.5 mW,
-143.8 mW of it in the macros (sign-off power check of commit f59b61f on the
-first revision's layout). At commit d16c3f7 the sign-off drop analysis
-states 176 mW for both revisions, and the static drop from the M9 supply
-pins is 15.5 mV on VDD and 14.8 mV on VSS at 0.70 V (2.21% and 2.11%) in
-both.
+On the sustained workload at 1.11 GHz and TT the second revision takes
+176.7 mW, 143.8 mW of it in the macros (sign-off power check at commit
+452b3f9). The sign-off drop analysis states 177 mW for each revision, and
+the static drop from the M9 supply pins is 13.7 mV on VDD and 14.8 mV on
+VSS at 0.70 V (1.96% and 2.11%) in both (whole run of the first revision
+at commit 076f177, and the second revision's run at 452b3f9).
 In a hierarchy the limit is shared between levels, because their drops add,
 so the chiplet's own drop up to these pins comes on top of the block's. Take
 the block's 3% out of the chiplet's total before you size the chiplet grid.

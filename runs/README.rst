@@ -326,3 +326,21 @@ worse of the slow and the fast corner. Cell area counts standard cells only
      - not global-routed again (126 nets rerouted incrementally)
      - 0
      - 18,984
+   * - m7_margins, `M7 over the core margins: the layout again, the ECO again, and sign-off <m7_margins.rst>`_
+     - 91,767
+     - GDS
+     - +30.5 extracted
+     - 0
+     - +11.0 extracted
+     - 16,214 tracks over the adjusted capacity
+     - 0
+     - 19,767
+   * - m7_margins_eco (second revision), same record
+     - 91,767 with the ECO
+     - GDS, by ECO on m7_margins
+     - +4.1 extracted
+     - 0
+     - +9.9 extracted
+     - not global-routed again (nets of the change rerouted incrementally)
+     - 0
+     - 19,768

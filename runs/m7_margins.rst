@@ -1,0 +1,209 @@
+M7 over the core margins: the layout again, the ECO again, and sign-off
+======================================================================
+
+The requirements reserve a third of the M7 tracks for the chiplet's
+north-south global routes, and the chiplet routes over the block's whole
+footprint, the die. Up to commit 51b5f18 the abstract left only the eight
+M7 bands open, 130 tracks each at the band width (1,040 in all), and
+closed M7 over the two 2.16 um core margins at the west and east die edges.
+The die holds 3,180 M7 track positions (pitch 64 nm, first at 16 nm), so a
+third is 1,060: every instance was 20 tracks short. The floorplan check
+measured the bands against the core width and allowed half a track a band
+below a third, so it passed.
+
+Mend
+----
+
+Two mends were open: bands sized from the die's tracks with ceil (133
+tracks each, taking 24 more tracks from the block's own M7 in the core,
+where the crossbars already make it scarce), or the core margins opened in
+the abstract with the block's own M7 kept out of them. Commit 076f177 takes
+the second, which leaves the core, bands and grid as they were:
+
+- The floorplan puts M7 routing blockages over both core margins, full
+  height. The block had no supply shapes there, and its pins are on M4, M5
+  and M6.
+- flow/m7_reserve.tcl takes every M7 routing blockage as an opening and
+  counts the open tracks: a position counts where a wire of M7's minimum
+  width (32 nm) lies inside an opening, 32 nm clear of closed M7 beside it
+  (no spacing at a die edge). The abstract opens exactly these openings.
+- The floorplan check's item "M7 reserve" counts them across the die and
+  fails below a third with no tolerance. The views read-back counts the
+  same in the written abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Open M7 tracks (floorplan check)
+     - Share of 3,180
+     - Verdict
+   * - Floorplan of the flow of 51b5f18, checked with the check of 04c7320
+     - 1,032 (the bands alone; 1,040 at the band width)
+     - 32.45%
+     - FAIL M7 reserve (the scan items also fail there, since chains are
+       stitched at placement)
+   * - Placed layout of 076f177, same check
+     - 1,098 (bands 1,032, margins 33 and 33)
+     - 34.53%
+     - PASS, 21 of 21
+   * - Abstract written from the final layout of 076f177, views read-back
+     - 1,098
+     - 34.53%
+     - PASS at SS and FF, both revisions
+   * - That abstract with M7 closed over both margins
+       (tests/cases/views_readback_m7_bad.tcl)
+     - 1,032
+     - 32.45%
+     - FAIL, as it should
+
+First revision laid out again
+-----------------------------
+
+The flow of 076f177 rebuilt the first revision from the frozen RTL in 11
+minutes at 8 threads (DEF sha256 9c3012bd...4b91). The later commits of
+this record change the track count's bounds and messages, not the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6a2191f (bands only)
+     - 076f177 (margins open)
+   * - Router violations
+     - 0
+     - 0
+   * - Setup WNS, flow extraction, SS
+     - +16.9 ps
+     - +30.5 ps
+   * - Hold WNS, flow extraction
+     - +4.2 ps
+     - +11.0 ps
+   * - Leader loop, tag to bank
+     - +49.1 ps, +65.2 ps
+     - +59.1 ps, +63.3 ps
+   * - Cells in the final report, cell area
+     - 124,725, 18,983 um2
+     - 133,622, 19,767 um2
+   * - Hold buffers (scripts/hold_cells.py), behind input ports
+     - 12,246, 8,184
+     - 19,830, 8,880
+   * - SLVT share
+     - 17.5%
+     - 18.8%
+   * - Model clock insertion at SS, earliest and latest
+     - 386.5, 538.3 ps
+     - 364.9, 489.6 ps
+
+The blockages move nothing in the core directly, but placement, the tree
+and the repairs took another course from the first global route on. The
+clock tree came out faster (the models' latest insertion 489.6 ps at SS
+against 538.3), and the route stage's three repair rounds added
+2,966, 2,473 and 2,238 hold buffers, the last round with no hold violation
+left: the repair pads endpoints that meet hold narrowly (13,541 of them in
+that round). Earlier runs recorded here, on earlier versions of the flow,
+left between 12,441 and 31,202 hold buffers, so the count moves with the
+tree and the repairs more than with the floorplan.
+It is listed as a weakness in the README; no setting was changed for it.
+
+Second revision by its ECO again
+--------------------------------
+
+The ECO script of 215c491 on the new database gave 0 router violations but
+setup -5.2 ps at SS by the flow's extraction, from u_issue.cmp_scope[1]
+through eco_scope_n (OR2x2 beside the scope flops, 17.3 fF of wire to
+spare_21, 76 ps with a 114 ps slew into the spare) to data bank 14's enable.
+Commit 8977d9b makes that new gate OR2x4: setup +4.1 ps, now from the tag
+macro through the way 3 epoch spares to bank 14's enable, hold +9.9 ps, 0
+router violations, 13 cells added (DEF sha256 9c618037...53a9).
+
+Sign-off runs
+-------------
+
+Both runs were made in clones of their own, each with its own copy of the
+synthesized netlist, the final DEF and the GDS from the builds above (and,
+for the second revision, the patched sources and the first revision's DEF
+as the frozen start). Two whole runs do not fit in the machine's 47 GB
+together, so the first revision had the whole run, started first, and the
+second a run of every check but the timing audit and the checks that wait
+for it, started once the first run's routing check had passed.
+
+First revision: whole run at 076f177
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lsu.toml -j 7 --record``, started 19:50 UTC.
+
+When this was written, 3 h 30 min in, the run had passed all 23 checks
+that had ended, and its two timing audits were in their second trace of
+the ports (3,390 and 3,836 of 5,925); clocks, sdc, constrained,
+exceptions, goals and record wait for them.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, grid, structure, design, crossings, equiv,
+         bench (14 of 14), rtl, coverage, lvs, parasitics, electrical,
+         slack (36 of 36), corners, macros, power, ir, gatesim (20 of 20),
+         routing (6 of 6), mutants
+   PASS  drc          3 of 3 items passed, 3928 s
+           note: the deck ran on 110 of the die's 546 windows; --seed draws others
+           note: 106032 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Second revision: every check but the timing audit, at 452b3f9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lsu_eco.toml --only`` lock, design, bench, gatesim,
+size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack and electrical,
+``-j 3``, started 58 minutes after the first run. Coverage and mutants of
+this RTL and bench run in CI. It took 1 h 47 min, and its own process held
+up to 16.5 GB.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, frozen (7 of 7),
+         equiv, lvs, crossings, rtl, parasitics, electrical, slack (36 of
+         36), corners, macros, bench (15 of 15), power, ir, routing,
+         gatesim (22 of 22)
+   PASS  drc          3 of 3 items passed, 6383 s
+           note: the deck ran on 110 of the die's 546 windows; --seed draws others
+   figures: power_mw=176.75 setup_slack_ns=0.004138 hold_slack_ns=0.00896
+            cells_added=11 cells_removed=2 cells_moved=0 nets_rerouted=188
+   SIGNOFF PARTIAL lsu_eco (not signed off): 22 passed; not run: coverage,
+   mutants, antenna, clocks, sdc, constrained, exceptions, rebuilt, levels,
+   goals, faults, record
+
+Worst paths of the functional mode (the shift mode's setup paths are
+scan_clk paths with over 850 ps to spare, and its hold paths are those
+below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - First revision
+     - Second revision
+   * - SS setup
+     - +43.3 ps, l2_fill_valid to the enable of fill clock gate
+       u_icg_part24
+     - +4.1 ps, tag macro to the enable of data bank 14, through the way 3
+       epoch spares of the ECO
+   * - TT setup
+     - +141.0 ps, l2_fill_valid to fill clock gate u_icg_part1
+     - +141.1 ps, the same path
+   * - FF setup
+     - +194.1 ps, l2_fill_valid to u_icg_part24
+     - +194.6 ps, the same path
+   * - SS hold
+     - +31.3 ps, coalescer lane 13 word to u_issue.replay_lane_word[66]
+     - +28.6 ps, u_issue.held_addr[27] to the ECO's flop
+       u_issue.cmp_ctrl_miss
+   * - TT hold
+     - +18.6 ps, between two u_issue.replay_lane_word registers
+     - +17.0 ps, held_addr[27] to cmp_ctrl_miss
+   * - FF hold
+     - +11.3 ps, bank 14 output register to its load crossbar slice
+       register
+     - +9.0 ps, held_addr[27] to cmp_ctrl_miss
+
+Both revisions' static drop is 1.96% on VDD (13.7 mV) and 2.11% on VSS
+(14.8 mV) at 177 mW in the drop analysis.

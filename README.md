@@ -12,42 +12,41 @@ placed 40 times on the chiplet.
 
 <img src="doc/layout.png" alt="Layout of mahimahi_lsu" width="320">
 
-The picture shows the final layout that the flow of commit 6a2191f makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the M7 bands kept free for the chiplet's north-south routes. The whole sign-off run of d16c3f7 judged this layout.
+The picture shows the final layout that the flow of commit 076f177 makes from the frozen RTL: data banks along the south and north edges, the tag macro in the centre, the dirty-mask macros in two rows inside the bank rows, and the free M7 (eight bands and the two core margins at the west and east edges) kept for the chiplet's north-south routes. The whole sign-off run of 076f177 judged this layout.
 
 ## Targets and results
 
 The RTL is frozen at commit a9afb71. The layout figures come from the final
-layout that the flow of commit 6a2191f builds from it (rebuilt from an
-empty build folder in the CI trial of ed86c07, whose flow is the same, with
-the same DEF byte for byte). The sign-off figures come from the whole
-sign-off run on that layout at commit d16c3f7 (runs record "Whole sign-off
-run on the frozen outline") where its checks had ended, and otherwise from
-the whole run of f59b61f on the same layout, as each row says.
-The flow's own slacks are at the slow corner (SS, 0.63 V, 100 C) in the
-functional mode with 5% OCV and the specification's uncertainty, on
-extracted parasitics. Hold is the worse of the slow and fast corners.
+layout that the flow of commit 076f177 builds from it (DEF sha256
+9c3012bd...4b91; later commits change no layout input). The sign-off
+figures come from the whole sign-off run on that layout at commit 076f177
+(runs record "M7 over the core margins"), as far as it had gone when this
+was written. The flow's own slacks are at the slow corner (SS, 0.63 V,
+100 C) in the functional mode with 5% OCV and the specification's
+uncertainty, on extracted parasitics. Hold is the worse of the slow and
+fast corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900.9 ps (1.11 GHz) | setup WNS +20.3 ps at SS (sign-off), +16.9 ps by the flow's extraction, TNS 0 | sign-off slack check, d16c3f7; final stage, 6a2191f |
-| Hold | 8 ps uncertainty, SS and FF | WNS +1.2 ps at FF (sign-off), +4.2 ps by the flow's extraction (+4.3 ps on the same path), and the difference lies in extraction (runs record "Hold at the fast corner, flow and sign-off extraction") | sign-off slack check, d16c3f7; `make hold-path`, 7f05e69 |
-| Leader loop | one cycle, cycle-exact | +49.1 ps; +52.4 plain against +62.0 restructured at placement | final stage, 6a2191f; runs record "Leader loop, plain and restructured" |
-| Tag compare to banks | one cycle | +65.2 ps | final stage, 6a2191f |
-| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +26.8 ps at SS, +23.5 ps at FF (sign-off); +30.8 and +25.9 ps for the 8,498 port registers against the mean of all 21,013 registers (port skew script) | sign-off clocks check, f59b61f on the same layout; `make port-skew`, f59b61f |
-| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 35.6 ps, 0 of 21,013 pins over (sign-off); 35.9 ps (clock slew script) | sign-off clocks check, f59b61f on the same layout; `make clock-slew`, f59b61f |
+| Core clock | 900.9 ps (1.11 GHz) | setup WNS +43.3 ps at SS (sign-off), +30.5 ps by the flow's extraction, TNS 0 | sign-off slack check (36 of 36), 076f177; final stage, 076f177 |
+| Hold | 8 ps uncertainty, SS and FF | WNS +11.3 ps at FF (sign-off), +11.0 ps by the flow's extraction | sign-off slack check, 076f177; routed-layout check, 076f177 |
+| Leader loop | one cycle, cycle-exact | +59.1 ps | final stage, 076f177 |
+| Tag compare to banks | one cycle | +63.3 ps | final stage, 076f177 |
+| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +30.6 ps at SS, +21.1 ps at FF for the 8,498 port registers against the mean of all 21,013 registers (port skew script); sign-off's clocks check has not given its verdict yet (it waits for the timing audit) | `make port-skew`, 076f177 |
+| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 32.6 ps, 0 of 21,013 pins over (clock slew script) | `make clock-slew`, 076f177 |
 | Load-hit latency | at most 8 cycles (9 at 8 banks) | 8 (bench_load_hit_latency); 9 at 8 banks | sign-off bench, a9afb71 and later; `make bench-banks8`, a548d68 |
 | Line rate | at least 1.0 line a cycle (one line in two cycles at 8 banks) | 1.000 (bench_line_rate); 0.501 at 8 banks | sign-off bench, a9afb71 and later; `make bench-banks8`, a548d68 |
-| Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 124,725 in the final layout with clock tree, hold and repair cells, 25 macros. 12,246 of the final cells are hold buffers, 8,184 of them behind input ports, because the minimum input delay is 0 | synthesis and final stage, 6a2191f; `scripts/hold_cells.py`, 7f05e69 |
-| SLVT share | at most 32% of cells | 17.5% | floorplan check on the final layout, f59b61f |
-| Outline (frozen) | rectangle, at most 1.3:1, west and east long; die 52,790 to 52,800 um2 | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795.4 um2 | floorplan check, f59b61f; plan, "Frozen outline"; sign-off goals in a run of placement, size and goals at d16c3f7 (die_area_um2 52,795; 7 of 9 items pass, and the two bench goals had no bench in that run) |
-| Utilization | 57% at the start | 56.94% at the floorplan, 66.22% at the end | floorplan check, f59b61f |
-| Routing | M1 to M7, a third of M7 free, M8/M9 power | 0 router violations, 0 unrouted nets; 8 M7 bands, 33.4% of the core width | routed-layout and floorplan checks, f59b61f; sign-off routing check, d16c3f7 |
-| Static IR drop | at most 3% a rail | 2.21% on VDD (15.5 mV), 2.11% on VSS (14.8 mV) | sign-off ir check, d16c3f7 |
-| Power | on the sustained workload at 1.11 GHz | 175.5 mW, 143.8 mW of it in the macros (sign-off power check, f59b61f on the same layout); 176 mW by the drop analysis at d16c3f7 | sign-off power and ir checks |
-| DRC | no violation | 0 on the 110 windows that the deck drew | sign-off drc check, d16c3f7 |
-| Equivalence, scan, reset | RTL to layout proved; every chain shifts; no control output unknown after reset | sign-off equiv and rtl pass; 16 chains of 1,313 to 1,314 flops shift; four-state passes on both netlists | sign-off, d16c3f7; `make scan-sim`, `make four-state`, f59b61f; `make equiv` in the CI trial of ed86c07 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, read back | written and read back at SS and FF (`make views-readback`) | views of d16c3f7 |
-| Sign-off | SIGNOFF PASS | not reached yet: the whole run at d16c3f7 had passed all 23 checks that had ended when this was written, while its timing audit, and the clocks and goals checks that wait for it, were still running | whole sign-off run, d16c3f7 |
+| Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 133,622 in the final layout with clock tree, hold and repair cells, 25 macros. 19,830 of the final cells are hold buffers, 8,880 of them behind input ports, because the minimum input delay is 0 | synthesis and final stage, 076f177; `scripts/hold_cells.py` on that netlist; sign-off size check (2 of 2), 076f177 |
+| SLVT share | at most 32% of cells | 18.8% | floorplan check on the final layout, 076f177 |
+| Outline (frozen) | rectangle, at most 1.3:1, west and east long; die 52,790 to 52,800 um2 | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795.4 um2 | floorplan check, 076f177; plan, "Frozen outline"; the sign-off goals wait for the timing audit |
+| Utilization | 57% at the start | 56.94% at the floorplan, 67.76% at the end | floorplan check, 076f177 |
+| Routing | M1 to M7, a third of M7 tracks free for the chiplet, M8/M9 power | 0 router violations, 0 unrouted nets; 1,098 of the die's 3,180 M7 tracks open in the abstract (34.53%): 8 bands and the two core margins | routed-layout and floorplan checks, 076f177; views read-back, 04c7320; sign-off routing check (6 of 6), 076f177 |
+| Static IR drop | at most 3% a rail | 1.96% on VDD (13.7 mV), 2.11% on VSS (14.8 mV), at 177 mW | sign-off ir check, 076f177 |
+| Power | on the sustained workload at 1.11 GHz | 176.7 mW on the second revision, 143.8 mW of it in the macros; 177 mW by the drop analysis on both | sign-off power check (4 of 4), 076f177 |
+| DRC | no violation | 0 on the 110 windows that the deck drew (3 of 3) | sign-off drc check, 076f177 |
+| Equivalence, scan, reset | RTL to layout proved; every chain shifts; no control output unknown after reset | sign-off equiv (6 of 6) and rtl pass; 16 chains of 1,313 to 1,314 flops shift; four-state passes on both netlists; `make equiv` proves the layout equal to the RTL | sign-off, 076f177; `make scan-sim`, `make four-state`, `make equiv`, 076f177 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, read back | written and read back at SS and FF (`make views-readback`), with the open M7 tracks counted | views of 726a8d4, read back at 04c7320 |
+| Sign-off | SIGNOFF PASS | not reached yet: the whole run at 076f177 had passed every check that had ended, 23 of them, when this was written; its timing audit, and the clocks, sdc, constrained, exceptions and goals checks that wait for it, were still running | whole sign-off run, 076f177 |
 
 ### Second revision
 
@@ -56,52 +55,50 @@ it is set, a system-scope load misses on a line filled without the
 system-coherent flag and refills from the L2. `make eco` applies
 `eco/system_miss.patch` (RTL, bench and interface) to a copy in
 `build/eco`, synthesizes it, and runs `flow/eco.tcl` on the first
-revision's final database of 6a2191f. The layout figures come from commit
-215c491 (runs record "Functional ECO"), whose ECO script builds the same
-layout at d16c3f7, and the sign-off figures from a run at d16c3f7 of every
-check but the timing audit (runs record "Second revision without the timing
-audit").
+revision's final database. The layout figures come from the ECO script of
+commit 8977d9b on the layout of 076f177 (DEF sha256 9c618037...53a9), and
+the sign-off figures from a run at 452b3f9 of every check but the timing
+audit and the checks that wait for it (runs record "M7 over the core
+margins").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cells added or moved | at most 300, new flops on existing clock leaves and scan chains | 13 added (11 new gates and the 2 spare flops renamed), 0 moved, 14 spares used, 126 nets routed again; both flops are spares on the tag macro's clock leaf, in scan chain 8 | sign-off frozen check (7 of 7), 215c491 and d16c3f7 |
-| Frozen design | macros, clock tree and placement outside the change | ports, clock tree, placement, pins, pin order and outline unchanged, with the two renamed spare flops excepted | sign-off frozen check, d16c3f7 |
-| Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); the project's check proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, d16c3f7; `make eco-equiv` in the CI trial of ed86c07 |
-| Core clock, hold | as the first revision | setup WNS +20.2 ps at SS, hold WNS +1.2 ps at FF (sign-off); +16.9 and +3.5 ps by the flow's extraction, tag to bank +49.4 ps | sign-off slack check (36 of 36), d16c3f7; ECO stage, 215c491 |
-| Static IR drop, power | as the first revision | 2.21% on VDD and 2.11% on VSS; 176 mW by the drop analysis, as the first revision | sign-off ir and power checks, d16c3f7 |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 on the 110 windows that the deck drew, LVS 7 of 7; 0 router violations by the routed-layout check | sign-off routing, drc and lvs checks, d16c3f7 |
-| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15, coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off bench, d16c3f7 and da9a4f6; coverage and mutants, 68db9b9; gatesim 22 of 22 on both netlists, 683672e |
-| Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.8 ps at SS and +25.9 ps at FF; clock slew 35.9 ps at TT; floorplan check 20 of 20 | project scripts on the layout of 215c491 |
-| Sign-off | SIGNOFF PASS | not judged: no whole run, and the timing audit and the clocks check, which waits for it, have not run on this revision | |
+| Cells added or moved | at most 300, new flops on existing clock leaves and scan chains | 11 added (9 new gates and the 2 spare flops under their new names), 2 removed (the same flops under their spare names), 0 moved, 14 spares used, 188 nets routed again; both flops are spares on the tag macro's clock leaf, in scan chain 8 (1,313 to 1,315 flops) | sign-off frozen check (7 of 7), 452b3f9; ECO stage, 8977d9b |
+| Frozen design | macros, clock tree and placement outside the change | ports, clock tree, placement, pins, pin order and outline unchanged, with the two renamed spare flops excepted | sign-off frozen check, 452b3f9 |
+| Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); `make eco-equiv` proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, 452b3f9; `make eco-equiv`, 452b3f9 |
+| Core clock, hold | as the first revision | setup WNS +4.1 ps at SS, hold WNS +9.0 ps at FF (sign-off, 36 of 36); +4.1 and +9.9 ps by the flow's extraction | sign-off slack check, 452b3f9; ECO stage and routed-layout check, 8977d9b |
+| Static IR drop, power | as the first revision | 1.96% on VDD (13.7 mV) and 2.11% on VSS (14.8 mV); 176.7 mW, 143.8 mW of it in the macros | sign-off ir and power checks, 452b3f9 |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 on the 110 windows that the deck drew (3 of 3), LVS 7 of 7; 0 router violations by the routed-layout check | sign-off routing, drc and lvs checks, 452b3f9 |
+| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15 and gatesim 22 of 22; coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off bench, 452b3f9; coverage and mutants, 68db9b9 on the same RTL and bench (CI runs both) |
+| Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.6 ps at SS and +21.1 ps at FF; clock slew 32.6 ps at TT; floorplan check 21 of 21, the M7 reserve among them | project scripts on the layout of 8977d9b |
+| Sign-off | SIGNOFF PASS | not judged: no whole run of this revision on this layout; the timing audit and the checks that wait for it (clocks, sdc, constrained, exceptions, goals) have not run on it | |
 
 ## Status
 
 The block is not signed off yet. The whole sign-off run of the first
-revision at d16c3f7 had passed every check that had ended, 23 of them, when
-this was written, and its timing audit was still running; the audit of the
-earlier whole run on the same layout passed (f59b61f).
+revision at 076f177 had passed every check that had ended, 23 of them,
+when this was written, and its timing audit was still running.
 
 The RTL is frozen, and the testbench, the protocol models and the layout
-flow are complete at full size. The first revision's whole sign-off run at
-d16c3f7 on the routed layout of 6a2191f judges both modes at SS, TT and FF.
-Slack, electrical, IR drop, power, DRC, LVS, routing, equivalence,
-crossings, the bench at RTL and gate level, coverage and mutants passed in
-it; the clocks check (slew, port skew and tree), the timing audit's sdc,
-constrained and exceptions and the goals, the frozen die among them, had
-not ended. The second revision is built by
-its ECO from that layout. Every sign-off check but the timing audit and the
-clocks and goals checks, which wait for it, passes on it in runs of their
-own, and no whole run has judged it yet.
+flow are complete at full size. The first revision's layout was built
+again at 076f177 so that a third of the die's M7 tracks stays open to the
+chiplet: the abstract now also leaves the two 2.16 um core margins open,
+and the block's own M7 stays out of them. The second revision is its ECO
+on that layout again.
 
-Release 1.0 is not made: it needs a whole sign-off run of the second
-revision that passes, and `make signoff` from a fresh clone.
+Release 1.0 is not made: it needs whole sign-off runs of both revisions
+that pass, and `make signoff` from a fresh clone.
 
 Closed:
 
 - Specification (`doc/interface.rst`), plan with the frozen outline, pins,
-  budgets and power grid (`doc/plan.rst`), pipeline rules as built, protocol
-  models and their results, and the design review table, which also holds the
-  faults found later in the implementation's own changes.
+  budgets, M7 reserve and power grid (`doc/plan.rst`), pipeline rules as
+  built, protocol models and their results, and the design review table,
+  which also holds the faults found later in the implementation's own
+  changes. The Interface states when a store hit stops being outstanding
+  (the second edge after its tag compare, the third at 8 banks), which
+  FENCE or RELEASE therefore waits behind it, and five smaller points as
+  the design behaves.
 - RTL freeze at commit a9afb71, `DATA_BANKS` 16, restructured leader loop.
   16 banks stay: 8 banks save no cells (91,985 against 91,792 at commit
   a9afb71), and the specification's load-hit latency of 8 holds only at 16.
@@ -114,17 +111,19 @@ Closed:
   29 of 30 and 19 of 20 caught. `make bench-banks8` runs seven of them at
   `DATA_BANKS` 8 with that size's latency (9) and line rate (one line in two
   cycles), and all pass.
-- Layout from one command (`make final`, about 15 minutes at 8 threads): 16
+- Layout from one command (`make final`, about 11 minutes at 8 threads): 16
   scan chains stitched by location, clock gates copied so that each drives a
   compact cluster, the macros' clock pins on the register tree, clean detailed
   route, fill and GDS. The supply grid joins M6 to M9 through M7 straps under
   the M9 straps, which sign-off's DRC passes. Scan shift through every chain
   and the four-state reset run pass on the layout netlist. The routed
   netlist is proved equal to the RTL in two steps.
-- Hold at FF: the sign-off slack (+1.2 ps) is 3.1 ps below the flow's on
-  the same path, and all of it lies in extraction (runs record "Hold at the
-  fast corner, flow and sign-off extraction"). The whole run passes hold,
-  so the layout was not changed for it.
+- M7 reserve: 1,098 of the die's 3,180 M7 tracks (34.53%) are open to the
+  chiplet, counted where a minimum-width wire fits at minimum spacing from
+  the block's M7. The floorplan check and the views read-back count them
+  and fail below a third with no tolerance; both fail on the layout as it
+  was before (1,032 tracks, 32.45%). `make check-floorplan-m7-bad` and
+  `make views-readback-bad` show it, and CI runs the first.
 - Hand-off views of both revisions (`make views`, `make eco-views`): GDS,
   abstract LEF, Liberty at SS and FF (a session each), netlist, SPEF and SDC
   by mode, read back by `make views-readback` at SS and FF, with the figures
@@ -132,36 +131,41 @@ Closed:
 - CI (`.ci/run`): the bench, coverage and mutant sign-offs of both
   revisions and the early sign-off on the placed DEF run beside the flow,
   which goes through detailed routing, the routed-layout check, the
-  floorplan and scan check and the equivalence check, then the second
-  revision's ECO, routed-layout check and equivalence check, and the bench
-  at 8 data banks. From a fresh clone with an empty HOME it
-  passed 15 of 15 steps in 3,148 s at ed86c07, against 3,852 s for 12
-  steps run one after another at 6095ded, and both revisions' DEFs equalled
-  those of the build in the checkout byte for byte. The two timing audits
-  of a whole sign-off run shared the machine during that trial. The flow's
-  steps ended after about 37 minutes, and the early check, whose timing
-  audit on the placed design took 46 minutes at 3 jobs, ended last, so CI
-  does not yet reach its aim of 30 minutes.
+  floorplan and scan check with the M7 reserve's failing case and the
+  equivalence check, then the second revision's ECO, routed-layout check
+  and equivalence check, and the bench at 8 data banks. From a fresh clone
+  with an empty HOME it passed 15 of 15 steps in 3,148 s at ed86c07 (the
+  early check's timing audit, 46 minutes at 3 jobs, ended last, so CI does
+  not yet reach its aim of 30 minutes). From a fresh clone at 452b3f9 with an empty HOME it passed 16 of 16
+  steps in 1,755 s, with the two timing audits of a whole sign-off run on
+  the machine beside it, and built both revisions' DEFs equal byte for byte
+  to the ones judged here; the early check ended last (1,578 s).
 
 Open (all in `signoff/pending`):
 
-- SIGNOFF PASS is not reached. The earlier whole run at f59b61f failed only
-  on a pending row that stood under a passing check; the whole run at
-  d16c3f7, without it, had not ended.
-- The second revision has no whole sign-off run. Beside the first
-  revision's run it was killed twice for lack of memory, so `make signoff`
-  now starts it once the first run has judged its heavy checks. A run of
-  every check but the timing audit passed 21 checks on it at d16c3f7 (runs
-  record "Second revision without the timing audit").
+- SIGNOFF PASS is not reached for either revision. The whole run of the first revision at 076f177 had passed 23 checks and was still in its timing audit when this was written.
+- The second revision has no whole sign-off run on this layout. A run at
+  452b3f9 of every check but the timing audit and the checks that wait for
+  it passed all 22 of them: lock, size, placement, structure, grid, design, frozen, equiv, lvs, crossings, rtl, parasitics, electrical, slack, corners, macros, bench, power, ir, routing, gatesim and drc, in 1 h 47 min at 3 jobs (its own process up to 16.5 GB) (runs record "M7 over the core margins").
+  Two whole runs cannot start together in the machine's 47 GB, and each
+  takes about 6 hours, so one session holds one of them.
+- The second revision's setup margin is thin: +4.1 ps at SS, by sign-off
+  and by the flow alike, from the tag macro through the way 3 epoch spares
+  (NOR2x1, INVx1, AO22x1 on the tag macro's side) to data bank 14's enable.
+  The first revision has +63.3 ps on the same tag-to-bank paths. With the
+  ECO's first gate at x2 the path missed by 5.2 ps; spares nearer the
+  compare logic or new cells there would give more.
+- The layout of 076f177 has 19,830 hold buffers (12,246 on the layout
+  before it, of 6a2191f), 8,880 of them behind input ports. The route
+  stage's repair rounds added 7,677, mostly padding of endpoints that met
+  hold narrowly; the count was not worked down.
 - `make signoff` has not been timed from a fresh clone. From the measured
-  parts (about 17 minutes to build both revisions, 95 minutes before the
+  parts (about 15 minutes to build both revisions, 95 minutes before the
   second whole run can start, and about 6 hours for that run) it takes
   about 7 h 50 min on this machine, over the 7 hours that it is meant to
   fit in, because each timing audit traces its 5,925 ports twice a mode at
   about 25 ports a minute on the 2,560 fill data and request address
   inputs, and the two runs' memory does not allow them to start together.
-- Hold at FF is thin: +1.2 ps by the sign-off slack check (a store data
-  register of bank 14).
 - The system-coherent flag of a fill reaches no port in the first revision,
   so one mutant survives every run of its bench. In the second revision the
   flag decides system-scope loads under SYSTEM_MISS, and the run system_miss
@@ -174,6 +178,7 @@ Open (all in `signoff/pending`):
 
 Open items stand in `signoff/pending` with their figures; runs and their
 records are in `runs/`.
+
 
 ## How to build and test
 
