@@ -1,16 +1,16 @@
 name,figure,value
 lsu,bench_line_rate,1
 lsu,bench_load_hit_latency,8
-lsu,cell_area_um2,18983.3
+lsu,cell_area_um2,19767.7
 lsu,core_area_um2,50813.6
 lsu,die_area_um2,52794.9
 lsu,excepted_endpoints,4
 lsu,exceptions,8
-lsu,hold_slack_ns,0.001247
+lsu,hold_slack_ns,0.011316
 lsu,max_delays_ns,0.9
 lsu,period_ns,0.9009
-lsu,power_mw,175.527
-lsu,setup_slack_ns,0.020255
+lsu,power_mw,176.741
+lsu,setup_slack_ns,0.043294
 lsu,synth_cells,91767
-lsu,timed_endpoints,95726
-lsu,wire_length_um,2.19338e+06
+lsu,timed_endpoints,95654
+lsu,wire_length_um,2.1995e+06
