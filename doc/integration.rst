@@ -289,12 +289,11 @@ between the M7 bands.
 
 The block's static IR drop is held to the specification's 3% a rail,
 measured from its own supply pins with the macro powers given in the Plan.
-On the sustained workload at 1.11 GHz and TT the second revision takes
-176.7 mW, 143.8 mW of it in the macros (sign-off power check at commit
-452b3f9). The sign-off drop analysis states 177 mW for each revision, and
-the static drop from the M9 supply pins is 13.7 mV on VDD and 14.8 mV on
-VSS at 0.70 V (1.96% and 2.11%) in both (whole run of the first revision
-at commit 076f177, and the second revision's run at 452b3f9).
+On the sustained workload at 1.11 GHz and TT each revision takes 176.7 mW,
+143.8 mW of it in the macros (sign-off power checks of the first
+revision's whole run at commit 076f177 and of the second revision's run at
+452b3f9). The static drop from the M9 supply pins is 13.7 mV on VDD and
+14.8 mV on VSS at 0.70 V (1.96% and 2.11%) in both.
 In a hierarchy the limit is shared between levels, because their drops add,
 so the chiplet's own drop up to these pins comes on top of the block's. Take
 the block's 3% out of the chiplet's total before you size the chiplet grid.

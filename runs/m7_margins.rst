@@ -133,10 +133,11 @@ First revision: whole run at 076f177
 
 ``signoff run signoff/lsu.toml -j 7 --record``, started 19:50 UTC.
 
-When this was written, 3 h 30 min in, the run had passed all 23 checks
-that had ended, and its two timing audits were in their second trace of
-the ports (3,390 and 3,836 of 5,925); clocks, sdc, constrained,
-exceptions, goals and record wait for them.
+It gave SIGNOFF PASS in 4 h 08 min; the sign-off command's own process
+held up to 15.3 GB. The two timing audits ran from about 35 minutes in to
+4 h 08 min, one trace of the ports each in about 1 h 45 min, with the
+second revision's run and a CI trial beside them for part of that time.
+runs/signoff.csv is the file that ``--record`` wrote.
 
 .. code-block:: text
 
@@ -147,6 +148,20 @@ exceptions, goals and record wait for them.
    PASS  drc          3 of 3 items passed, 3928 s
            note: the deck ran on 110 of the die's 546 windows; --seed draws others
            note: 106032 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 14841 s
+   PASS  clocks       10 of 10 items passed, 14844 s
+   PASS  constrained  19 of 19 items passed, 14844 s
+           note: timed by set_max_delay alone, with no port budget: rst_n
+   PASS  sdc          21 of 21 items passed, 14856 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   rebuilt, frozen, antenna, levels, faults, record
+   figures: power_mw=176.74 setup_slack_ns=0.043294 hold_slack_ns=0.011316
+            timed_endpoints=95654 exceptions=8 excepted_endpoints=4
+   SIGNOFF PASS lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check read a port skew of 29.4 ps, a clock slew of 32.1 ps and
+a clock skew of 54.2 ps; the static drop was 2.11% at most (14.8 mV on
+VSS), and the macros took 143.8 mW of the 176.7 mW.
 
 Second revision: every check but the timing audit, at 452b3f9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,8 +20,7 @@ The RTL is frozen at commit a9afb71. The layout figures come from the final
 layout that the flow of commit 076f177 builds from it (DEF sha256
 9c3012bd...4b91; later commits change no layout input). The sign-off
 figures come from the whole sign-off run on that layout at commit 076f177
-(runs record "M7 over the core margins"), as far as it had gone when this
-was written. The flow's own slacks are at the slow corner (SS, 0.63 V,
+(runs record "M7 over the core margins"), which gave SIGNOFF PASS. The flow's own slacks are at the slow corner (SS, 0.63 V,
 100 C) in the functional mode with 5% OCV and the specification's
 uncertainty, on extracted parasitics. Hold is the worse of the slow and
 fast corners.
@@ -32,21 +31,21 @@ fast corners.
 | Hold | 8 ps uncertainty, SS and FF | WNS +11.3 ps at FF (sign-off), +11.0 ps by the flow's extraction | sign-off slack check, 076f177; routed-layout check, 076f177 |
 | Leader loop | one cycle, cycle-exact | +59.1 ps | final stage, 076f177 |
 | Tag compare to banks | one cycle | +63.3 ps | final stage, 076f177 |
-| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +30.6 ps at SS, +21.1 ps at FF for the 8,498 port registers against the mean of all 21,013 registers (port skew script); sign-off's clocks check has not given its verdict yet (it waits for the timing audit) | `make port-skew`, 076f177 |
-| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 32.6 ps, 0 of 21,013 pins over (clock slew script) | `make clock-slew`, 076f177 |
+| Port register skew | within 5% of the period (45.0 ps) of the mean clock arrival | +30.6 ps at SS, +21.1 ps at FF for the 8,498 port registers against the mean of all 21,013 registers (port skew script); 29.4 ps by sign-off | sign-off clocks check (10 of 10), 076f177; `make port-skew`, 076f177 |
+| Clock slew at registers | at most 60 ps at the typical corner (sign-off's limit for ASAP7) | 32.1 ps (sign-off); 32.6 ps, 0 of 21,013 pins over (clock slew script) | sign-off clocks check, 076f177; `make clock-slew`, 076f177 |
 | Load-hit latency | at most 8 cycles (9 at 8 banks) | 8 (bench_load_hit_latency); 9 at 8 banks | sign-off bench, a9afb71 and later; `make bench-banks8`, a548d68 |
 | Line rate | at least 1.0 line a cycle (one line in two cycles at 8 banks) | 1.000 (bench_line_rate); 0.501 at 8 banks | sign-off bench, a9afb71 and later; `make bench-banks8`, a548d68 |
 | Size | about 85,000 cells, 25 SRAMs | 91,767 synthesized (SLVT 9.9%), 133,622 in the final layout with clock tree, hold and repair cells, 25 macros. 19,830 of the final cells are hold buffers, 8,880 of them behind input ports, because the minimum input delay is 0 | synthesis and final stage, 076f177; `scripts/hold_cells.py` on that netlist; sign-off size check (2 of 2), 076f177 |
 | SLVT share | at most 32% of cells | 18.8% | floorplan check on the final layout, 076f177 |
-| Outline (frozen) | rectangle, at most 1.3:1, west and east long; die 52,790 to 52,800 um2 | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795.4 um2 | floorplan check, 076f177; plan, "Frozen outline"; the sign-off goals wait for the timing audit |
+| Outline (frozen) | rectangle, at most 1.3:1, west and east long; die 52,790 to 52,800 um2 | core 199.152 x 255.150 um (1.281:1), die 203.472 x 259.470 um, 52,795.4 um2 | floorplan check, 076f177; plan, "Frozen outline"; sign-off goals (9 of 9, die_area_um2 52,795), 076f177 |
 | Utilization | 57% at the start | 56.94% at the floorplan, 67.76% at the end | floorplan check, 076f177 |
 | Routing | M1 to M7, a third of M7 tracks free for the chiplet, M8/M9 power | 0 router violations, 0 unrouted nets; 1,098 of the die's 3,180 M7 tracks open in the abstract (34.53%): 8 bands and the two core margins | routed-layout and floorplan checks, 076f177; views read-back, 04c7320; sign-off routing check (6 of 6), 076f177 |
 | Static IR drop | at most 3% a rail | 1.96% on VDD (13.7 mV), 2.11% on VSS (14.8 mV), at 177 mW | sign-off ir check, 076f177 |
-| Power | on the sustained workload at 1.11 GHz | 176.7 mW on the second revision, 143.8 mW of it in the macros; 177 mW by the drop analysis on both | sign-off power check (4 of 4), 076f177 |
+| Power | on the sustained workload at 1.11 GHz | 176.7 mW, 143.8 mW of it in the macros | sign-off power check (4 of 4), 076f177 |
 | DRC | no violation | 0 on the 110 windows that the deck drew (3 of 3) | sign-off drc check, 076f177 |
 | Equivalence, scan, reset | RTL to layout proved; every chain shifts; no control output unknown after reset | sign-off equiv (6 of 6) and rtl pass; 16 chains of 1,313 to 1,314 flops shift; four-state passes on both netlists; `make equiv` proves the layout equal to the RTL | sign-off, 076f177; `make scan-sim`, `make four-state`, `make equiv`, 076f177 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, read back | written and read back at SS and FF (`make views-readback`), with the open M7 tracks counted | views of 726a8d4, read back at 04c7320 |
-| Sign-off | SIGNOFF PASS | not reached yet: the whole run at 076f177 had passed every check that had ended, 23 of them, when this was written; its timing audit, and the clocks, sdc, constrained, exceptions and goals checks that wait for it, were still running | whole sign-off run, 076f177 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in 4 h 08 min at 7 jobs | whole sign-off run, 076f177 |
 
 ### Second revision
 
@@ -75,9 +74,11 @@ margins").
 
 ## Status
 
-The block is not signed off yet. The whole sign-off run of the first
-revision at 076f177 had passed every check that had ended, 23 of them,
-when this was written, and its timing audit was still running.
+The first revision is signed off: the whole sign-off run at 076f177 on the
+layout that the flow of 076f177 builds gave SIGNOFF PASS (28 checks passed,
+runs/signoff.csv from it). The second revision is not signed off: it has
+no whole run on that layout yet, and every check of it but the timing
+audit and those that wait for it passes.
 
 The RTL is frozen, and the testbench, the protocol models and the layout
 flow are complete at full size. The first revision's layout was built
@@ -86,8 +87,8 @@ chiplet: the abstract now also leaves the two 2.16 um core margins open,
 and the block's own M7 stays out of them. The second revision is its ECO
 on that layout again.
 
-Release 1.0 is not made: it needs whole sign-off runs of both revisions
-that pass, and `make signoff` from a fresh clone.
+Release 1.0 is not made: it needs a whole sign-off run of the second
+revision that passes, and `make signoff` from a fresh clone.
 
 Closed:
 
@@ -141,14 +142,13 @@ Closed:
   the machine beside it, and built both revisions' DEFs equal byte for byte
   to the ones judged here; the early check ended last (1,578 s).
 
-Open (all in `signoff/pending`):
+Open (the rows of `signoff/pending` hold the sign-off items among them):
 
-- SIGNOFF PASS is not reached for either revision. The whole run of the first revision at 076f177 had passed 23 checks and was still in its timing audit when this was written.
 - The second revision has no whole sign-off run on this layout. A run at
   452b3f9 of every check but the timing audit and the checks that wait for
   it passed all 22 of them: lock, size, placement, structure, grid, design, frozen, equiv, lvs, crossings, rtl, parasitics, electrical, slack, corners, macros, bench, power, ir, routing, gatesim and drc, in 1 h 47 min at 3 jobs (its own process up to 16.5 GB) (runs record "M7 over the core margins").
   Two whole runs cannot start together in the machine's 47 GB, and each
-  takes about 6 hours, so one session holds one of them.
+  takes 4 to 6 hours, so one session holds one of them.
 - The second revision's setup margin is thin: +4.1 ps at SS, by sign-off
   and by the flow alike, from the tag macro through the way 3 epoch spares
   (NOR2x1, INVx1, AO22x1 on the tag macro's side) to data bank 14's enable.
@@ -161,11 +161,12 @@ Open (all in `signoff/pending`):
   hold narrowly; the count was not worked down.
 - `make signoff` has not been timed from a fresh clone. From the measured
   parts (about 15 minutes to build both revisions, 95 minutes before the
-  second whole run can start, and about 6 hours for that run) it takes
-  about 7 h 50 min on this machine, over the 7 hours that it is meant to
-  fit in, because each timing audit traces its 5,925 ports twice a mode at
-  about 25 ports a minute on the 2,560 fill data and request address
-  inputs, and the two runs' memory does not allow them to start together.
+  second whole run can start, and 4 h 08 min for the first revision's
+  whole run at 076f177, against about 6 hours for the run at d16c3f7 when
+  more ran beside it) it would take between about 6 h and 7 h 50 min on
+  this machine, so the 7 hours that it is meant to fit in are not shown.
+  Each timing audit traces its 5,925 ports twice a mode, and the two runs'
+  memory does not allow them to start together.
 - The system-coherent flag of a fill reaches no port in the first revision,
   so one mutant survives every run of its bench. In the second revision the
   flag decides system-scope loads under SYSTEM_MISS, and the run system_miss
