@@ -61,15 +61,27 @@ views-readback:
 
 # The same checks on an abstract and a model that each lack a pin, on an
 # abstract with M7 closed over the core margins, and on a GDS
-# with one cell's layout taken away, must fail
+# with one cell's layout taken away, must fail, each on the item that its
+# case breaks (the line that must appear in its log)
+READBACK_BAD_LINE_lef := FAIL abstract lacks 1 pins
+READBACK_BAD_LINE_lib := FAIL model lacks 1 pins
+READBACK_BAD_LINE_m7 := FAIL M7 reserve:
 views-readback-bad:
 	@mkdir -p $(LOG_DIR) $(RESULTS_DIR)/reports
 	@for view in lef lib m7; do \
+	  case $$view in \
+	    lef) line="$(READBACK_BAD_LINE_lef)";; \
+	    lib) line="$(READBACK_BAD_LINE_lib)";; \
+	    m7) line="$(READBACK_BAD_LINE_m7)";; \
+	  esac; \
 	  if READBACK_CORNER=SS CHECK_EDIT=tests/cases/views_readback_$${view}_bad.tcl $(PNR_RUN) scripts/views_readback.tcl \
 	      2>&1 | tee $(LOG_DIR)/views_readback_$${view}_case.log; then \
 	    echo "views-readback-bad: the broken $$view view passed"; exit 1; \
 	  fi; \
-	  echo "views-readback-bad: the broken $$view view failed as it should"; \
+	  if ! grep -q "readback: $$line" $(LOG_DIR)/views_readback_$${view}_case.log; then \
+	    echo "views-readback-bad: the broken $$view view failed, but not with '$$line'"; exit 1; \
+	  fi; \
+	  echo "views-readback-bad: the broken $$view view failed as it should, with '$$line'"; \
 	done
 	@if $(READBACK_GDS) $(RESULTS_DIR)/reports/views_gds_case.rpt tests/cases/views_gds_bad.py 2>&1 | \
 	    tee $(LOG_DIR)/views_gds_case.log; then \
