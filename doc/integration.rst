@@ -276,8 +276,8 @@ Timing models                Within 0.1 ps of the first revision's
 GDS, netlist, parasitics     Changed by the cells and nets above
 ============================ =============================================
 
-The cell and net counts are the sign-off frozen check's figures (run at
-commit 452b3f9) for the layout that the ECO script of commit 8977d9b builds
+The cell and net counts are the sign-off frozen check's figures (whole run
+at commit a481885) for the layout that the ECO script of commit 8977d9b builds
 on the first revision's layout of commit 076f177.
 
 Power
@@ -291,8 +291,8 @@ The block's static IR drop is held to the specification's 3% a rail,
 measured from its own supply pins with the macro powers given in the Plan.
 On the sustained workload at 1.11 GHz and TT each revision takes 176.7 mW,
 143.8 mW of it in the macros (sign-off power checks of the first
-revision's whole run at commit 076f177 and of the second revision's run at
-452b3f9). The static drop from the M9 supply pins is 13.7 mV on VDD and
+revision's whole run at commit 076f177 and of the second revision's whole
+run at a481885). The static drop from the M9 supply pins is 13.7 mV on VDD and
 14.8 mV on VSS at 0.70 V (1.96% and 2.11%) in both.
 In a hierarchy the limit is shared between levels, because their drops add,
 so the chiplet's own drop up to these pins comes on top of the block's. Take

@@ -126,7 +126,8 @@ for the second revision, the patched sources and the first revision's DEF
 as the frozen start). Two whole runs do not fit in the machine's 47 GB
 together, so the first revision had the whole run, started first, and the
 second a run of every check but the timing audit and the checks that wait
-for it, started once the first run's routing check had passed.
+for it, started once the first run's routing check had passed. The second
+revision's whole run came later, alone on the machine.
 
 First revision: whole run at 076f177
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,6 +187,55 @@ up to 16.5 GB.
    SIGNOFF PARTIAL lsu_eco (not signed off): 22 passed; not run: coverage,
    mutants, antenna, clocks, sdc, constrained, exceptions, rebuilt, levels,
    goals, faults, record
+
+Second revision: whole run at a481885
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lsu_eco.toml -j 7 --record``, started 00:37 UTC, in
+a clone at a481885 (which changes no input of the layout or of sign-off
+after 8977d9b), with the same copies of the built files as the run above:
+the ECO layout's DEF (sha256 9c618037...53a9), GDS and synthesized netlist,
+the patched sources, and the first revision's DEF (9c3012bd...4b91) as the
+frozen start.
+
+It gave SIGNOFF PASS in 4 h 24 min; its largest process held up to
+20.2 GB. Nothing else ran beside it but the views read-back's broken cases
+(under a minute). The two timing audits ran from about 30 minutes in to
+4 h 24 min, one thread a mode: the second trace of the functional mode had
+reached port 4,110 of 5,925 at 3 h 59 min and went on at about 41 ports a
+minute. runs/signoff.csv gained its 16 figures (rows lsu_eco) from
+``--record``; the first revision's rows stayed as they were.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, grid, design, bench (15 of 15),
+         crossings, coverage (lines 99.662%, branches 99.583%), frozen
+         (7 of 7), equiv, lvs, rtl, parasitics, electrical, slack (36 of
+         36), corners, macros, gatesim (22 of 22), power, routing (6 of 6),
+         drc, ir, mutants (30 of 30, control 19 of 20)
+   PASS  drc          3 of 3 items passed, 3735 s
+           note: the deck ran on 110 of the die's 546 windows; --seed draws others
+           note: 106052 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 15820 s
+   PASS  clocks       10 of 10 items passed, 15821 s
+   PASS  constrained  19 of 19 items passed, 15822 s
+           note: timed by set_max_delay alone, with no port budget: rst_n
+   PASS  sdc          21 of 21 items passed, 15828 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   rebuilt, antenna, levels, faults, record
+   figures: synth_cells=91360 cell_area_um2=19769 power_mw=176.75
+            setup_slack_ns=0.004138 hold_slack_ns=0.00896
+            timed_endpoints=95662 exceptions=8 excepted_endpoints=4 eco_cells=11
+   SIGNOFF PASS lsu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counted 11 cells added, 2 removed, 0 resized, 0 moved and
+188 nets rerouted, with no change to ports, clock tree, placement, pins,
+pin order or outline. The clocks check read a port skew of 29.4 ps at SS
+(22.1 ps at TT, 19.7 ps at FF) over 8,515 port registers and a clock slew
+of 32.1 ps at TT over 21,013 pins; the static drop was 1.96% on VDD
+(13.7 mV) and 2.11% on VSS (14.8 mV), and the macros took 143.8 mW of the
+176.7 mW. Slack, IR drop and power equal those of the partial run above,
+on the same layout.
 
 Worst paths of the functional mode (the shift mode's setup paths are
 scan_clk paths with over 850 ps to spare, and its hold paths are those

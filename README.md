@@ -56,29 +56,33 @@ system-coherent flag and refills from the L2. `make eco` applies
 `build/eco`, synthesizes it, and runs `flow/eco.tcl` on the first
 revision's final database. The layout figures come from the ECO script of
 commit 8977d9b on the layout of 076f177 (DEF sha256 9c618037...53a9), and
-the sign-off figures from a run at 452b3f9 of every check but the timing
-audit and the checks that wait for it (runs record "M7 over the core
-margins").
+the sign-off figures from the whole sign-off run of `signoff/lsu_eco.toml`
+on that layout at commit a481885 (runs record "M7 over the core margins"),
+which gave SIGNOFF PASS.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cells added or moved | at most 300, new flops on existing clock leaves and scan chains | 11 added (9 new gates and the 2 spare flops under their new names), 2 removed (the same flops under their spare names), 0 moved, 14 spares used, 188 nets routed again; both flops are spares on the tag macro's clock leaf, in scan chain 8 (1,313 to 1,315 flops) | sign-off frozen check (7 of 7), 452b3f9; ECO stage, 8977d9b |
-| Frozen design | macros, clock tree and placement outside the change | ports, clock tree, placement, pins, pin order and outline unchanged, with the two renamed spare flops excepted | sign-off frozen check, 452b3f9 |
-| Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); `make eco-equiv` proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, 452b3f9; `make eco-equiv`, 452b3f9 |
-| Core clock, hold | as the first revision | setup WNS +4.1 ps at SS, hold WNS +9.0 ps at FF (sign-off, 36 of 36); +4.1 and +9.9 ps by the flow's extraction | sign-off slack check, 452b3f9; ECO stage and routed-layout check, 8977d9b |
-| Static IR drop, power | as the first revision | 1.96% on VDD (13.7 mV) and 2.11% on VSS (14.8 mV); 176.7 mW, 143.8 mW of it in the macros | sign-off ir and power checks, 452b3f9 |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 on the 110 windows that the deck drew (3 of 3), LVS 7 of 7; 0 router violations by the routed-layout check | sign-off routing, drc and lvs checks, 452b3f9 |
-| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15 and gatesim 22 of 22; coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off bench, 452b3f9; coverage and mutants, 68db9b9 on the same RTL and bench (CI runs both) |
-| Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.6 ps at SS and +21.1 ps at FF; clock slew 32.6 ps at TT; floorplan check 21 of 21, the M7 reserve among them | project scripts on the layout of 8977d9b |
-| Sign-off | SIGNOFF PASS | not judged: no whole run of this revision on this layout; the timing audit and the checks that wait for it (clocks, sdc, constrained, exceptions, goals) have not run on it | |
+| Cells added or moved | at most 300, new flops on existing clock leaves and scan chains | 11 added (9 new gates and the 2 spare flops under their new names), 2 removed (the same flops under their spare names), 0 moved, 14 spares used, 188 nets routed again; both flops are spares on the tag macro's clock leaf, in scan chain 8 (1,313 to 1,315 flops) | sign-off frozen check (7 of 7), a481885; ECO stage, 8977d9b |
+| Frozen design | macros, clock tree and placement outside the change | ports, clock tree, placement, pins, pin order and outline unchanged, with the two renamed spare flops excepted | sign-off frozen check, a481885 |
+| Equivalence | the layout equal to the changed RTL | proved against the resynthesized RTL (equiv 6 of 6) and the RTL (rtl 6 of 6); `make eco-equiv` proves the patched RTL equal to its synthesis and that equal to the layout register by register, with clock gates compared as enables | sign-off equiv and rtl checks, a481885; `make eco-equiv`, 452b3f9 |
+| Core clock, hold | as the first revision | setup WNS +4.1 ps at SS, hold WNS +9.0 ps at FF (sign-off, 36 of 36); +4.1 and +9.9 ps by the flow's extraction | sign-off slack check (36 of 36), a481885; ECO stage and routed-layout check, 8977d9b |
+| Static IR drop, power | as the first revision | 1.96% on VDD (13.7 mV) and 2.11% on VSS (14.8 mV); 176.7 mW, 143.8 mW of it in the macros | sign-off ir and power checks, a481885 |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 on the 110 windows that the deck drew (3 of 3), LVS 7 of 7; 0 router violations by the routed-layout check | sign-off routing, drc and lvs checks, a481885 |
+| Bench | the change's rules checked from the specification | 11 runs, the new run system_miss holding 8 cases of CTRL bit 1; bench 15 of 15 and gatesim 22 of 22; coverage 99.66% of lines and 99.58% of branches, mutants 30 of 30 and 19 of 20 | sign-off bench, gatesim, coverage and mutants, a481885 |
+| Scan, reset, clocks | new flops in existing chains | 16 chains shift (21,011 flops); no control output unknown after reset; port skew +30.6 ps at SS and +21.1 ps at FF; clock slew 32.6 ps at TT; floorplan check 21 of 21, the M7 reserve among them; sign-off read a port skew of 29.4 ps at SS over 8,515 port registers and a clock slew of 32.1 ps (clocks 10 of 10) | project scripts on the layout of 8977d9b; sign-off clocks check, a481885 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, 5 not applicable (antenna, rebuilt, levels, faults, record), goals 10 of 10 (eco_cells 11 of at most 300), in 4 h 24 min at 7 jobs | whole sign-off run of `signoff/lsu_eco.toml`, a481885 |
 
 ## Status
 
-The first revision is signed off: the whole sign-off run at 076f177 on the
-layout that the flow of 076f177 builds gave SIGNOFF PASS (28 checks passed,
-runs/signoff.csv from it). The second revision is not signed off: it has
-no whole run on that layout yet, and every check of it but the timing
-audit and those that wait for it passes.
+Both revisions pass sign-off, each in a whole sign-off run of its own on
+the layouts that the flow of 076f177 and the ECO script of 8977d9b build:
+the first revision's run at 076f177 gave SIGNOFF PASS with 28 checks
+passed, and the second revision's run at a481885 SIGNOFF PASS with 29
+(runs/signoff.csv holds both runs' figures, from their `--record`). These
+runs read layouts built in the working tree and copied into clones of
+their own; `make signoff`, which rebuilds both from a clean checkout and
+runs both whole runs with the project's scripts, has not been run as one
+command, so the design is not yet signed off by that run.
 
 The RTL is frozen, and the testbench, the protocol models and the layout
 flow are complete at full size. The first revision's layout was built
@@ -87,8 +91,8 @@ chiplet: the abstract now also leaves the two 2.16 um core margins open,
 and the block's own M7 stays out of them. The second revision is its ECO
 on that layout again.
 
-Release 1.0 is not made: it needs a whole sign-off run of the second
-revision that passes, and `make signoff` from a fresh clone.
+Release 1.0 is not made: it needs `make signoff` from a fresh clone, run
+to its end.
 
 Closed:
 
@@ -144,11 +148,18 @@ Closed:
 
 Open (the rows of `signoff/pending` hold the sign-off items among them):
 
-- The second revision has no whole sign-off run on this layout. A run at
-  452b3f9 of every check but the timing audit and the checks that wait for
-  it passed all 22 of them: lock, size, placement, structure, grid, design, frozen, equiv, lvs, crossings, rtl, parasitics, electrical, slack, corners, macros, bench, power, ir, routing, gatesim and drc, in 1 h 47 min at 3 jobs (its own process up to 16.5 GB) (runs record "M7 over the core margins").
-  Two whole runs cannot start together in the machine's 47 GB, and each
-  takes 4 to 6 hours, so one session holds one of them.
+- `make signoff` has not been run as one command from a fresh clone, so
+  the design is not signed off by the run that the requirements name. Its
+  parts have run: both layouts rebuilt byte for byte from a fresh clone in
+  the CI trial at 452b3f9, both whole sign-off runs on those layouts (4 h
+  08 min for the first revision with other runs beside it for part of the
+  time, 4 h 24 min for the second alone), and the project's scripts on
+  both layouts. Two whole runs cannot start together in the machine's 47
+  GB, so `make signoff` starts the second once the first has judged its
+  heavy checks (about 95 minutes in at 7 jobs). From these parts (and
+  about 15 minutes to build both revisions) it would take between about
+  6 h and 7 h 50 min on this machine; it has not been timed. Each timing
+  audit traces its 5,925 ports twice a mode, one thread a mode.
 - The second revision's setup margin is thin: +4.1 ps at SS, by sign-off
   and by the flow alike, from the tag macro through the way 3 epoch spares
   (NOR2x1, INVx1, AO22x1 on the tag macro's side) to data bank 14's enable.
@@ -159,14 +170,6 @@ Open (the rows of `signoff/pending` hold the sign-off items among them):
   before it, of 6a2191f), 8,880 of them behind input ports. The route
   stage's repair rounds added 7,677, mostly padding of endpoints that met
   hold narrowly; the count was not worked down.
-- `make signoff` has not been timed from a fresh clone. From the measured
-  parts (about 15 minutes to build both revisions, 95 minutes before the
-  second whole run can start, and 4 h 08 min for the first revision's
-  whole run at 076f177, against about 6 hours for the run at d16c3f7 when
-  more ran beside it) it would take between about 6 h and 7 h 50 min on
-  this machine, so the 7 hours that it is meant to fit in are not shown.
-  Each timing audit traces its 5,925 ports twice a mode, and the two runs'
-  memory does not allow them to start together.
 - The system-coherent flag of a fill reaches no port in the first revision,
   so one mutant survives every run of its bench. In the second revision the
   flag decides system-scope loads under SYSTEM_MISS, and the run system_miss
