@@ -192,8 +192,8 @@ Second revision: whole run at a481885
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/lsu_eco.toml -j 7 --record``, started 00:37 UTC, in
-a clone at a481885 (which changes no input of the layout or of sign-off
-after 8977d9b), with the same copies of the built files as the run above:
+a clone at a481885 (no commit after 8977d9b changes an input of the
+layout), with the same copies of the built files as the run above:
 the ECO layout's DEF (sha256 9c618037...53a9), GDS and synthesized netlist,
 the patched sources, and the first revision's DEF (9c3012bd...4b91) as the
 frozen start.
@@ -212,7 +212,7 @@ minute. runs/signoff.csv gained its 16 figures (rows lsu_eco) from
          crossings, coverage (lines 99.662%, branches 99.583%), frozen
          (7 of 7), equiv, lvs, rtl, parasitics, electrical, slack (36 of
          36), corners, macros, gatesim (22 of 22), power, routing (6 of 6),
-         drc, ir, mutants (30 of 30, control 19 of 20)
+         ir, mutants (30 of 30, control 19 of 20)
    PASS  drc          3 of 3 items passed, 3735 s
            note: the deck ran on 110 of the die's 546 windows; --seed draws others
            note: 106052 markers lie in 14 rules that stock blocks break too, and are not judged
