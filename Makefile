@@ -251,8 +251,9 @@ SIGNOFF_STEPS := check-floorplan check-floorplan-bad check-floorplan-m7-bad rout
   scan-sim scan-sim-bad four-state four-state-bad equiv views views-readback views-readback-bad
 ECO_SIGNOFF_STEPS := check-floorplan route-check port-skew clock-slew scan-sim four-state views-readback
 
-# Each timing audit traces its 5,925 ports twice a mode, 3 h 30 min alone
-# (whole run at 076f177) and up to about 5 h 15 min beside other runs,
+# Each timing audit traces its 5,925 ports twice a mode, one thread a mode:
+# 3 h 30 min to 3 h 55 min (whole runs at 076f177 and a481885) and up to
+# about 5 h 15 min beside other runs,
 # while the other checks end within about 95 minutes at 7 jobs. Both runs at
 # once do not fit in 47 GB: the first run's processes alone held up to
 # 31.5 GB in that part (routing tiles at 4 threads 55 minutes in), the
