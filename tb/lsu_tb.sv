@@ -1959,6 +1959,61 @@ module lsu_tb;
     end_test("case_plru_every_set");
   endtask
 
+  // Pairs of lines whose tags differ in one bit, for every tag bit up to bit
+  // 34 (address bit 47), each pair in a set of its own: a walking one against
+  // tag 0, then a walking zero against the all-ones tag, each pass from a
+  // reset block. Both lines of a pair miss once and then hit. After an
+  // ACQUIRE, a store of wavefront scope dirties every stale line, and the
+  // load miss that follows must take that line's own way as its victim, so
+  // that its dirty bytes are written back before the read. A compare that
+  // drops a tag bit picks another way: the write-back goes missing or names
+  // the other line, and the load returns bytes without the store.
+  task automatic case_tag_bits();
+    begin_test("case_tag_bits");
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [40:0] lines[$];
+      int unsigned reads_before;
+      int unsigned writes_before;
+
+      // an empty cache, so that a wrong victim is an invalid way or the pair's other line
+      wait_idle();
+      u_l2.set_pool(8);
+      pulse_reset(2);
+      wait_up();
+      u_l2.set_timing(1, 24, 1, 12);
+      send(config_ctrl(1'b0, 1'b1));
+      for (int b = 0; b < $bits(REGION_A); b++) begin
+        logic [34:0] one;
+        one = 35'(1) << b;
+        lines.push_back(line_at((pass == 0) ? one : ~35'(0), b));
+        lines.push_back(line_at((pass == 0) ? 35'(0) : ~one, b));
+      end
+      reads_before = u_l2.reads;
+      writes_before = u_l2.writes;
+
+      // every line misses once, then hits
+      load_lines(lines, 5'd9);
+      load_lines(lines, 5'd10);
+
+      // stale lines, each dirtied by a store hit, each loaded again
+      send(sync_op(OP_ACQUIRE, SCOPE_AGENT, 5'd9));
+      foreach (lines[k]) begin
+        send(words(OP_STORE_W, lines[k], 4 * (k % 8), 4, 5'd9, SCOPE_WAVEFRONT));
+      end
+      load_lines(lines, 5'd10);
+
+      if (u_l2.reads - reads_before != 2 * lines.size() ||
+          u_l2.writes - writes_before != lines.size()) begin
+        fail($sformatf("case_tag_bits: pass %0d made %0d reads and %0d write-backs, expected %0d and %0d",
+                       pass, u_l2.reads - reads_before, u_l2.writes - writes_before,
+                       2 * lines.size(), lines.size()));
+      end
+      $display("case_tag_bits: pass %0d, %0d lines, %0d reads and %0d write-backs", pass,
+               lines.size(), u_l2.reads - reads_before, u_l2.writes - writes_before);
+    end
+    end_test("case_tag_bits");
+  endtask
+
   // worked coalescing example, lane 6 inactive
   task automatic case_coalescer_example();
     instruction_t instr;
@@ -2633,6 +2688,7 @@ module lsu_tb;
         case_coalescer_example();
         case_every_set();
         case_plru_every_set();
+        case_tag_bits();
       end
       "r1_stale_row":              r1_stale_row();
       "r2_held_store":             r2_held_store();
@@ -2650,6 +2706,7 @@ module lsu_tb;
       "case_fill_with_read":       case_fill_with_read();
       "case_test_mode_clock":      case_test_mode_clock();
       "case_store_credit_zero":    case_store_credit_zero();
+      "case_tag_bits":             case_tag_bits();
       "protocol": begin
         protocol_gap_reissue();
         protocol_r1_release();
