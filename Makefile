@@ -49,6 +49,27 @@ bench-banks8:
 	DATA_BANKS=8 BENCH_BUILD=build/tb_banks8 BENCH_THREADS=$(BENCH_THREADS) \
 	  scripts/run_bench.sh $(if $(wildcard tools/sim.mk),simulator,verilator) $(BENCH_BANKS8_RUNS)
 
+# The bench's case_tag_bits on a copy whose miss unit drops address bit 47
+# from its victim compare must fail on the write-back of the line with that
+# bit set. The copy builds in a folder of its own.
+BENCH_BAD_DIR := build/bench_tag_bits_bad
+BENCH_BAD_LINE := expected write line 10000000022
+.PHONY: bench-tag-bits-bad
+bench-tag-bits-bad:
+	@rm -rf $(BENCH_BAD_DIR)
+	@mkdir -p $(BENCH_BAD_DIR)
+	@cp -r rtl tb models design.json $(BENCH_BAD_DIR)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(BENCH_BAD_DIR) -i $(CURDIR)/tests/cases/miss_unit_tag_bit47.patch
+	@$(MAKE) --no-print-directory -C $(BENCH_BAD_DIR) -I $(CURDIR) -f $(CURDIR)/tb/bench.mk \
+	  $(if $(wildcard tools/sim.mk),-f $(CURDIR)/tools/sim.mk bench-sim-run,bench-verilator-run) \
+	  RUN="+test=case_tag_bits" BENCH_BUILD=build/tb > $(BENCH_BAD_DIR)/bench.log 2>&1 || true
+	@grep -m 4 "^ERROR\|^BENCH" $(BENCH_BAD_DIR)/bench.log || true
+	@if grep -q "^BENCH FAIL" $(BENCH_BAD_DIR)/bench.log && grep -q "$(BENCH_BAD_LINE)" $(BENCH_BAD_DIR)/bench.log; then \
+	  echo "bench-tag-bits-bad: the dropped tag bit failed case_tag_bits as it should"; \
+	else \
+	  echo "bench-tag-bits-bad: no failure with \"$(BENCH_BAD_LINE)\""; exit 1; \
+	fi
+
 # Synthesis
 $(RESULTS_DIR)/synth.hash: FORCE
 	@$(HASH) $@ "DATA_BANKS=$(DATA_BANKS) $(RTL_TOP) $(RTL_FILES)" $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk
