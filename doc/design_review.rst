@@ -237,4 +237,7 @@ partial-store slots, the epoch wrap, the clearing after reset, the load-hit
 latency of 8, the pin capacity of the west and east edges, the static IR
 drop with 41.4 mW of macros, and the room for the functional change. The
 workload, latency and random tests cover ordinary operation across all of
-these.
+these. Their addresses set no tag bit above bit 26, so case_tag_bits
+(+test=corners) gives every bit of the tag word, up to address bit 47, a
+pair of lines that differ only in it, and checks the hit, the miss and the
+victim of each.

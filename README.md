@@ -115,7 +115,18 @@ Closed:
   on both netlists; coverage 99.7% of lines and 99.6% of branches; mutants
   29 of 30 and 19 of 20 caught. `make bench-banks8` runs seven of them at
   `DATA_BANKS` 8 with that size's latency (9) and line rate (one line in two
-  cycles), and all pass.
+  cycles), and all pass. The corners run holds case_tag_bits, which gives
+  every tag bit, up to address bit 47, a pair of lines that differ only in
+  it and checks the hit, the miss and the victim of each; `make
+  bench-tag-bits-bad` runs it on a copy whose miss unit drops address bit
+  47 from its victim compare and requires the failing write-back, and CI
+  runs that. With this case the bench, coverage and mutant sign-offs pass
+  at 454eaec: on the first revision bench 14 of 14,
+  coverage 99.66% of lines and 99.58% of branches, mutants 29 of 30 and 19
+  of 20; on the second bench 15 of 15, the same coverage, mutants 30 of 30
+  and 19 of 20 (the test command, and the same checks of the second
+  revision's configuration). The whole sign-off runs at 076f177 and
+  a481885 were made before this case.
 - Layout from one command (`make final`, about 11 minutes at 8 threads): 16
   scan chains stitched by location, clock gates copied so that each drives a
   compact cluster, the macros' clock pins on the register tree, clean detailed
@@ -138,7 +149,8 @@ Closed:
   which goes through detailed routing, the routed-layout check, the
   floorplan and scan check with the M7 reserve's failing case and the
   equivalence check, then the second revision's ECO, routed-layout check
-  and equivalence check, and the bench at 8 data banks. From a fresh clone
+  and equivalence check, the bench at 8 data banks, and case_tag_bits on
+  its failing copy. From a fresh clone
   with an empty HOME it passed 15 of 15 steps in 3,148 s at ed86c07 (the
   early check's timing audit, 46 minutes at 3 jobs, ended last, so CI does
   not yet reach its aim of 30 minutes). From a fresh clone at 452b3f9 with an empty HOME it passed 16 of 16
@@ -177,6 +189,12 @@ Open (the rows of `signoff/pending` hold the sign-off items among them):
 - A second surviving mutant removes the miss unit's tag row read at the
   fill, which is redundant in this design (the row it reads cannot have
   changed), so no bench case can catch it.
+- Outside case_tag_bits the bench's addresses set no tag bit above bit 26
+  (address bit 39), and every instruction of that case stays on one line.
+  So no two lanes of one instruction differ only in a high address bit, and
+  no write-through store carries one: a coalescer whose lane compare drops
+  line address bit 40 passes all ten runs in the simulator (probe on the
+  RTL of 454eaec, not committed). No case for it has been written.
 - The block is one level, so there is no flat timing across a hierarchy to
   run.
 
