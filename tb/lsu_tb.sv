@@ -1976,11 +1976,7 @@ module lsu_tb;
       int unsigned writes_before;
 
       // an empty cache, so that a wrong victim is an invalid way or the pair's other line
-      wait_idle();
-      u_l2.set_pool(8);
-      pulse_reset(2);
-      wait_up();
-      u_l2.set_timing(1, 24, 1, 12);
+      reset_block(8);
       send(config_ctrl(1'b0, 1'b1));
       for (int b = 0; b < $bits(REGION_A); b++) begin
         logic [34:0] one;
@@ -2119,15 +2115,20 @@ module lsu_tb;
     return instr;
   endfunction
 
-  // Each case starts from a reset block, as its file assumes, with the given
-  // number of credits granted after the link comes up.
-  task automatic begin_case(string name, int unsigned credits);
-    begin_test(name);
+  // reset the block once it is idle, with the given number of credits granted
+  // after the link comes up
+  task automatic reset_block(int unsigned credits);
     wait_idle();
     u_l2.set_pool(credits);
     pulse_reset(2);
     wait_up();
     u_l2.set_timing(1, 24, 1, 12);
+  endtask
+
+  // Each case starts from a reset block, as its file assumes.
+  task automatic begin_case(string name, int unsigned credits);
+    begin_test(name);
+    reset_block(credits);
   endtask
 
   task automatic protocol_gap_reissue();
