@@ -121,7 +121,7 @@ Closed:
   bench-tag-bits-bad` runs it on a copy whose miss unit drops address bit
   47 from its victim compare and requires the failing write-back, and CI
   runs that. With this case the bench, coverage and mutant sign-offs pass
-  at 454eaec: on the first revision bench 14 of 14,
+  at 454eaec and again in the CI trial at ad1f6a4: on the first revision bench 14 of 14,
   coverage 99.66% of lines and 99.58% of branches, mutants 29 of 30 and 19
   of 20; on the second bench 15 of 15, the same coverage, mutants 30 of 30
   and 19 of 20 (the test command, and the same checks of the second
@@ -156,7 +156,9 @@ Closed:
   not yet reach its aim of 30 minutes). From a fresh clone at 452b3f9 with an empty HOME it passed 16 of 16
   steps in 1,755 s, with the two timing audits of a whole sign-off run on
   the machine beside it, and built both revisions' DEFs equal byte for byte
-  to the ones judged here; the early check ended last (1,578 s).
+  to the ones judged here; the early check ended last (1,578 s). From a
+  fresh clone at ad1f6a4 with an empty HOME it passed 17 of 17 steps in
+  926 s, alone on the machine.
 
 Open (the rows of `signoff/pending` hold the sign-off items among them):
 
