@@ -121,11 +121,11 @@ Closed:
   bench-tag-bits-bad` runs it on a copy whose miss unit drops address bit
   47 from its victim compare and requires the failing write-back, and CI
   runs that. With this case the bench, coverage and mutant sign-offs pass
-  at 454eaec and again in the CI trial at ad1f6a4: on the first revision bench 14 of 14,
-  coverage 99.66% of lines and 99.58% of branches, mutants 29 of 30 and 19
-  of 20; on the second bench 15 of 15, the same coverage, mutants 30 of 30
-  and 19 of 20 (the test command, and the same checks of the second
-  revision's configuration). The whole sign-off runs at 076f177 and
+  at 454eaec and again in the CI trial at ad1f6a4: on the first revision
+  (the test command) bench 14 of 14, coverage 99.66% of lines and 99.58%
+  of branches, mutants 29 of 30 and 19 of 20; on the second (the same
+  checks of `signoff/lsu_eco.toml`) bench 15 of 15, the same coverage,
+  mutants 30 of 30 and 19 of 20. The whole sign-off runs at 076f177 and
   a481885 were made before this case.
 - Layout from one command (`make final`, about 11 minutes at 8 threads): 16
   scan chains stitched by location, clock gates copied so that each drives a
@@ -150,8 +150,7 @@ Closed:
   floorplan and scan check with the M7 reserve's failing case and the
   equivalence check, then the second revision's ECO, routed-layout check
   and equivalence check, the bench at 8 data banks, and case_tag_bits on
-  its failing copy. From a fresh clone
-  with an empty HOME it passed 15 of 15 steps in 3,148 s at ed86c07 (the
+  its failing copy. From a fresh clone with an empty HOME it passed 15 of 15 steps in 3,148 s at ed86c07 (the
   early check's timing audit, 46 minutes at 3 jobs, ended last, so CI does
   not yet reach its aim of 30 minutes). From a fresh clone at 452b3f9 with an empty HOME it passed 16 of 16
   steps in 1,755 s, with the two timing audits of a whole sign-off run on
